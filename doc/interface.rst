@@ -1,0 +1,167 @@
+==========================================
+Astilbe-TNR Interface
+==========================================
+
+1 Ports
+=======
+
+Every port belongs to one clock and one edge of the outline. Every input is
+captured in a register at its pin and every output comes from a register at its
+pin. The one exception is ``in_valid``, which also enters the next value of
+``in_ready`` straight from the pin (section 3.1).
+
+===============  =====  =====  ==========  ========================================
+Port             Dir    Width  Clock       Function
+===============  =====  =====  ==========  ========================================
+clk              in     1                  core clock, 1.125 GHz
+rst_n            in     1      async       core reset, active low
+pclk             in     1                  APB clock, 200 MHz
+presetn          in     1      async       APB reset, active low
+in_valid         in     1      clk         block input beat valid
+in_ready         out    1      clk         block input beat accepted
+in_pixel         in     46     clk         pixel, R 11:0, G 23:12, B 35:24, NIR 45:36
+win_valid        in     1      clk         window beat valid
+win_ready        out    1      clk         window beat accepted
+win_data         in     192    clk         24 search bytes of one window row
+hist_valid       in     1      clk         history beat valid
+hist_ready       out    1      clk         history beat accepted
+hist_data        in     128    clk         two history words, even column in 63:0
+out_valid        out    1      clk         output word valid
+out_data         out    64     clk         updated history word
+psel             in     1      pclk        APB select
+penable          in     1      pclk        APB enable
+pwrite           in     1      pclk        APB write
+paddr            in     12     pclk        APB byte address
+pwdata           in     32     pclk        APB write data
+prdata           out    32     pclk        APB read data
+pready           out    1      pclk        APB ready
+pslverr          out    1      pclk        APB error
+scan_en          in     1      clk, pclk   scan shift enable
+scan_in          in     16     clk, pclk   scan chain inputs
+scan_out         out    16     clk, pclk   scan chain outputs
+===============  =====  =====  ==========  ========================================
+
+The port groups sit on the outline's edges as follows: block input on the west,
+window and history refill on the south, output on the east, and APB, clocks,
+resets and test on the north.
+
+2 Transfers
+===========
+
+2.1 Valid and ready
+-------------------
+
+On the block input, the window input and the history input a beat transfers at
+a rising edge of ``clk`` where both valid and ready are high. The source may
+raise or drop valid at any cycle and must hold the data stable only in the
+cycle of the transfer. Ready never depends combinationally on valid.
+
+2.2 Output
+----------
+
+``out_valid`` is high for exactly 64 consecutive cycles per block, one word a
+cycle in raster order of the block's pixels. There is no back-pressure. The
+first word of a block follows its slot's start by a fixed number of cycles.
+
+2.3 APB
+-------
+
+The APB slave follows the AMBA APB protocol with ``pready`` and ``pslverr``.
+Because the inputs are registered, every transfer takes one wait state: the
+setup cycle, one access cycle with ``pready`` low, and one with ``pready`` high.
+``prdata`` and ``pslverr`` are valid in the cycle with ``pready`` high.
+
+3 Ordering and conflicts
+========================
+
+Requests can meet on one address or resource in the cases below. The outcome
+of each is fixed.
+
+==============================================  ===============================================================
+Case                                            Outcome
+==============================================  ===============================================================
+Pixel offered with no input buffer free          Not accepted. ``in_ready`` is low from the cycle after a block's
+                                                 64th pixel until the cycle after the next rotation.
+Window beat offered after the block's 14th       Not accepted until the next rotation.
+History beat for a bank that is not yet free     Not accepted. ``hist_ready`` stays low until the bank is released.
+Refill against compensated read                  Never on one bank: a bank is written only when free, and freed only
+                                                 after the last read of the last block that uses it.
+Configuration write while BUSY                   Completes with ``pslverr``. No register changes.
+COMMIT write while BUSY                          Completes with ``pslverr``. No commit is started.
+Commit during a frame                            Applies from the next frame whose first beat comes later.
+Two commits before a frame starts                The later one applies, to the whole frame.
+Write of 0 to ``a``                              Stores 1.
+Frame width or height of 0                       Stores 1.
+Frame width above 480 or height above 270        Stores 480 or 270.
+Write to a read-only or unmapped address         Completes with ``pslverr``. No register changes.
+Read of an unmapped address                      Returns 0 with ``pslverr``.
+Beat offered while not configured                Not accepted: every ready is low until a commit reaches the core.
+A fifth frame in flight                          Its first beat waits until the oldest frame's last word is out.
+==============================================  ===============================================================
+
+3.1 Input ready
+---------------
+
+``in_ready`` is a register. Its next value counts the beat that ``in_valid`` and
+``in_ready`` transfer in the current cycle, so ``in_ready`` falls exactly after
+a block's 64th pixel and never inside a block. The other ready outputs are
+plain registers.
+
+4 Registers
+===========
+
+The register file sits on ``pclk``. Addresses are byte offsets, and every
+register is 32 bits wide. Bits not listed read 0 and ignore writes.
+
+=======  ===========  ======  =========================================================
+Offset   Name         Access  Contents
+=======  ===========  ======  =========================================================
+0x000    CTRL         W       bit 0 COMMIT: write 1 to send the configuration to the core
+0x004    STATUS       R       bit 0 CONFIGURED, bit 1 BUSY, bit 2 IDLE, 31:16 FRAMES
+0x008    FRAME        RW      8:0 width in blocks, 24:16 height in blocks
+0x00C    NOISE_A      RW      11:0 a
+0x010    NOISE_BC     RW      7:0 b, 15:8 c
+0x014    THRESH       RW      9:0 d_thr, 29:16 sad_thr
+=======  ===========  ======  =========================================================
+
+CTRL reads 0. A write of 0 to COMMIT does nothing and completes without error.
+
+The reset values are given in the table below.
+
+===========  ===================  ================================================
+Register     Reset value          Meaning
+===========  ===================  ================================================
+FRAME        0x010E_01E0          480 x 270 blocks
+NOISE_A      0x0000_0010          a = 16
+NOISE_BC     0x0000_4020          b = 32, c = 64
+THRESH       0x3FFF_03FF          d_thr = 1023, sad_thr = 16383, nothing forced
+===========  ===================  ================================================
+
+The core's pending copy has the same defaults after a core reset.
+
+STATUS fields are shown in the table below.
+
+===========  =================================================================
+Field        Meaning
+===========  =================================================================
+CONFIGURED   the core has taken a commit since its last reset
+BUSY         a commit is in flight; configuration writes are refused
+IDLE         no block is in flight and no beat of a new block has been taken
+FRAMES       count of frames whose last word has been output, modulo 65,536
+===========  =================================================================
+
+CONFIGURED, IDLE and FRAMES come from the core's last status snapshot, which
+lags the core by up to about 10 cycles of ``pclk``. After an APB reset they read
+0 until the next snapshot arrives.
+
+5 Resets
+========
+
+The reset behaviour and the minimum lengths are specified in the specification,
+section 8. In short, ``rst_n`` must be held low for at least 8 cycles of ``clk``
+and ``presetn`` for at least 4 cycles of ``pclk``, with both clocks running.
+Every handshake output (``in_ready``, ``win_ready``, ``hist_ready``,
+``out_valid``, ``pready``, ``pslverr``) is low from the third clock edge after
+its domain's reset pin falls until the reset has been released, and the logic
+behind it is reset one edge later, so no transfer completes into logic that is
+in reset.
