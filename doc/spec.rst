@@ -287,11 +287,42 @@ distance. The stage list with each stage's SS estimate is in section 6.6.
 6.6 Stage list
 --------------
 
-The first stage carries the macro read (218 ps, 240 ps derated), the bank
-select and d, about 450 to 550 ps at SS. Every other stage lands within 180 ps
-of the slowest. Registers of stage k are named ``s<k>_...``.
+A pixel's read registers are loaded at its read edge and the macros take the
+address at the next edge. The registers of stage k are named ``s<k>_...`` and
+are loaded k + 1 edges after the read edge, so stage 17, which is ``out_data``
+itself, is loaded at edge 18. The first stage carries the macro read (218 ps,
+240 ps derated), the word select and d, and is the slowest. Every other stage
+lands within 180 ps of it.
 
-(The stage table follows from the RTL's stage plan.)
+The stages are listed in the table below. Each estimate is the worst path into
+the stage after synthesis at SS and 889 ps, with the 5% derate and 27 ps of
+uncertainty, launch included. Stage 1 rests on the macro's typical view, so its
+figure is an estimate. Stages 2 to 14 also carry the base word and the errors
+in ``s<k>_chan`` and the flags in ``s<k>_first`` and ``s<k>_motion``.
+
+=====  ================================  ===================================================  =======
+Stage  Registers                         Contents                                             SS (ps)
+=====  ================================  ===================================================  =======
+1      ``s1_base``, ``s1_d``             word select, x_h = z when VALID is clear, d          820
+2      ``s2_d_abs``, ``s2_noise``        e_ch = z.ch - x_h.ch, abs d, rows of R to two        740
+3      ``s3_square``, ``s3_r``           rows of d^2 to two, R, MOTION, forcing of Pp         745
+4      ``s4_dsq``, ``s4_r3``             d^2 and 3R                                           690
+5      ``s5_var_sum``, ``s5_var_round``  rows of c d^2 + 256 P to two, carry of bits 7:0      705
+6      ``s6_var_low``                    bits 18:8 of c d^2 + 256 P                           725
+7      ``s7_pp``                         bits 27:19 and saturation, Pp                        650
+8      ``s8_s``, ``s8_s3``               S and 3S                                             740
+9-13   ``s9_rem`` to ``s13_rem``         one radix-4 digit of 1024 Pp / S each                745-765
+14     ``s14_gain_r`` to ``s14_keep``    rounding, four copies of K and 1024 - K              720
+15     ``s15_product``                   rows of K e_ch + 512 and (1024 - K) Pp + 512 to two  750
+16     ``s16_step``, ``s16_p``           products, bits 23:10, and P'                         755
+17     ``out_data``                      y_ch = x_h.ch + step, output word                    740
+=====  ================================  ===================================================  =======
+
+Because Pp is below S, K is formed from the quotient of 1024 Pp by S, five
+radix-4 digits in stages 9 to 13, and the rounding bit (twice the remainder at
+least S) in stage 14. Each channel multiplier takes its own copy of K and the P'
+product takes 1024 - K. The blend lies between x_h and z, so stage 17 needs no
+clamp.
 
 7 Configuration and frames
 ==========================
