@@ -185,10 +185,10 @@ For the block at (bx, by), with current search bytes c(i, j) for row i and
 column j (0 to 7), the cost of offset (dx, dy), dx from -8 to 8 and dy from -3
 to 3, is
 
-    SAD(dx, dy) = sum over i, j of | c(i, j) - w(i + dy + 3, j + dx + 8) |
+    SAD(dx, dy) = sum over i, j of abs(c(i, j) - w(i + dy + 3, j + dx + 8))
 
 where w(r, m) is byte m of window row r. SAD is at most 16,320 (14 bits). The
-winner has the least SAD. A tie goes to the smallest |dx| + |dy|, then to the
+winner has the least SAD. A tie goes to the smallest abs(dx) + abs(dy), then to the
 smallest dy, then to the smallest dx.
 
 5.2 Schedule
@@ -199,7 +199,7 @@ Column dx holds ``AD_PER_COL`` = 4 absolute-difference units. The search takes
 1). In each cycle window row i + dy + 3 is read and broadcast to all columns,
 and unit k of column dx compares c(i, 4h + k) with w(i + dy + 3, 4h + k + dx + 8).
 Each column accumulates 16 cycles for one dy and keeps its best under the key
-(SAD, |dy|, dy). After the last dy a pipelined tree picks the winner over the 17
+(SAD, abs(dy), dy). After the last dy a pipelined tree picks the winner over the 17
 columns under the full key.
 
 ``AD_PER_COL`` takes only 4 in this design, and other values stop elaboration.
@@ -231,25 +231,25 @@ current pixel.
 All quantities are unsigned unless stated. Every sum saturates at its field
 width.
 
-=======  ================================================  ============  =================
-Step     Formula                                           Width         Saturation
-=======  ================================================  ============  =================
-d        z.NIR - x_h.NIR                                   11 bits signed  none needed
-R        a + ((b x z.G) >> 8)                               12 bits       4095
-Q        (c x d^2) >> 8                                    12 bits       4095
-Pp       P + Q, or 4095 when forced                        12 bits       4095
-S        Pp + R                                            13 bits       none needed
-K        floor((2048 Pp + S) / (2 S))                      11 bits       0 to 1024
-e_ch     z.ch - x_h.ch                                     13 bits signed  none needed
-y_ch     x_h.ch + ((K e_ch + 512) >>> 10)                  channel width  clamp to 0..max
-P'       ((1024 - K) Pp + 512) >> 10                       12 bits       none needed
-=======  ================================================  ============  =================
+========  ==========================================  ===============  ==================
+Step      Formula                                     Width            Saturation
+========  ==========================================  ===============  ==================
+d         z.NIR - x_h.NIR                             11 bits, signed  not needed
+R         a + ((b x z.G) >> 8)                        12 bits          4095
+Q         (c x d^2) >> 8                              12 bits          4095
+Pp        P + Q, or 4095 when forced                  12 bits          4095
+S         Pp + R                                      13 bits          not needed
+K         floor((2048 Pp + S) / (2 S))                11 bits          0 to 1024
+e_ch      z.ch - x_h.ch                               13 bits, signed  not needed
+y_ch      x_h.ch + ((K e_ch + 512) >>> 10)            channel width    clamp to 0..max
+P'        ((1024 - K) Pp + 512) >> 10                 12 bits          not needed
+========  ==========================================  ===============  ==================
 
 K is Pp x 1024 / (Pp + R) rounded half up. Because a is at least 1, S is at
 least 1 and K is at most 1024. The channel ch is R, G, B (max 4095) and NIR
 (max 1023). ``>>>`` is an arithmetic shift, which rounds toward minus infinity.
 
-Pp is forced to 4095 when | d | > ``d_thr``, when the block's winning SAD >
+Pp is forced to 4095 when abs(d) > ``d_thr``, when the block's winning SAD >
 ``sad_thr``, or when the history word's VALID flag is clear.
 
 6.3 Output word
@@ -265,7 +265,7 @@ and the flags in 63:58.
 Bit    Name        Set in an output word when
 =====  ==========  ==========================================================
 58     VALID       always (the word holds filtered history)
-59     MOTION      | d | > ``d_thr``
+59     MOTION      abs(d) > ``d_thr``
 60     REJECT      the block's winning SAD > ``sad_thr``
 61     FIRST       the history word read had VALID clear
 62     (zero)      never
