@@ -143,8 +143,8 @@ resets     ``rst_n`` alone (8 cycles) in mid-frame: registers unchanged,     8.2
 corners    register map with reset values, refused writes to STATUS and     5.1, 6, 7.3,      L1, L2
            unmapped addresses, reads of unmapped addresses, stored values   interface 4
            of oversize, zero and all-ones writes, COMMIT of 0; search ties
-           at periodic pictures (tie broken by abs(dx) + abs(dy), by dy and by
-           dx, and all offsets equal); K = 1024 with a written as 0 and
+           at periodic pictures (tie broken by abs(dx) + abs(dy), by dy
+           and by dx, and all offsets equal); K = 1024 with a written as 0 and
            b = 0; K = 0 from P = 0 and c = 0; R, Q and Pp saturated;
            thresholds at a winning SAD and at 0, with 10 percent of the
            history VALID clear; two 1 x 1 frames from a FRAME write of 0
