@@ -110,12 +110,12 @@ review cases of the design review that each one covers.
 =========  ===============================================================  ================  ===========
 Run        Stimulus and checks beyond those of section 3                    Specification     Review
 =========  ===============================================================  ================  ===========
-workload   three frames of 6 x 3 blocks, every source always valid, at      4.1, 4.2, 4.6     F1, F2, L1
-           the SDC period; prints ``FIGURE block_cycles N``, the longest
+workload   three frames of 6 x 3 blocks, every source always valid, at the  4.1, 4.2, 4.6     F1, F2, L1
+           SDC period; prints ``FIGURE block_cycles N``, the longest
            interval between the first words of consecutive blocks, and
            requires every interval to be equal; STATUS in traffic shows
            IDLE 0
-stalls     4 x 3 frames with ``in_valid`` dropped for 1 to 3 cycles before   4.3, 7.2          F1, F3
+stalls     4 x 3 frames with ``in_valid`` dropped for 1 to 3 cycles before  4.3, 7.2          F1, F3
            pixel 61, 62, 63 or 64 of each block while the input is full,
            then random stalls on every port (30, 40 and 25 percent), then
            two 1 x 3 frames after a commit
@@ -123,39 +123,39 @@ drain      one 3 x 2 frame then nothing, until every word is out; later a   4.2 
            frame after a 2500-cycle gap, checked to find the frame before
            it fully output when its first pixel is offered; then a frame
            whose pixels start 700 cycles after its fabric beats
-small      three 2 x 2 frames, two 1 x 1, one 2 x 1 and one 1 x 2, each      4.2               R1
-           next frame's first window waiting for the previous frame's
-           last block
+small      three 2 x 2 frames, two 1 x 1, one 2 x 1 and one 1 x 2, each     4.2               R1
+           next frame's first window waiting for the previous frame's last
+           block
 commit     a commit replaced by a second before the first frame; a commit   7.1, 7.2,         F5, R3
            in the last block row of a 4 x 2 frame changing c, both          interface 3
-           thresholds and the size to 1 x 3, followed at once by a
-           THRESH write that must end with ``pslverr``; registers read
-           back unchanged; both frames after it use the new configuration
-resets     ``rst_n`` alone (8 cycles) in mid-frame: registers unchanged,     8.2 to 8.5, 7.3   F6, L3, L4,
+           thresholds and the size to 1 x 3, followed at once by a THRESH
+           write that must end with ``pslverr``; registers read back
+           unchanged; both frames after it use the new configuration
+resets     ``rst_n`` alone (8 cycles) in mid-frame: registers unchanged,    8.2 to 8.5, 7.3   F6, L3, L4,
            CONFIGURED clears, beats offered in the first cycle after                          R4
-           release are not taken before a new commit; ``presetn`` alone
-           (4 cycles) inside a read and again with a read set up in the
-           first ``pclk`` cycle after release, reset values read back and
+           release are not taken before a new commit; ``presetn`` alone (4
+           cycles) inside a read and again with a read set up in the first
+           ``pclk`` cycle after release, reset values read back and
            traffic still bit-exact; both resets together; ``rst_n`` at a
-           random point of a commit crossing, ``presetn`` at a random point
-           of another; every reset at its minimum length from a random
-           start state (``+verilator+rand+reset+2``)
+           random point of a commit crossing, ``presetn`` at a random
+           point of another; every reset at its minimum length from a
+           random start state (``+verilator+rand+reset+2``)
 corners    register map with reset values, refused writes to STATUS and     5.1, 6, 7.3,      L1, L2
            unmapped addresses, reads of unmapped addresses, stored values   interface 4
            of oversize, zero and all-ones writes, COMMIT of 0; search ties
            at periodic pictures (tie broken by abs(dx) + abs(dy), by dy
-           and by dx, and all offsets equal); K = 1024 with a written as 0 and
-           b = 0; K = 0 from P = 0 and c = 0; R, Q and Pp saturated;
+           and by dx, and all offsets equal); K = 1024 with a written as 0
+           and b = 0; K = 0 from P = 0 and c = 0; R, Q and Pp saturated;
            thresholds at a winning SAD and at 0, with 10 percent of the
            history VALID clear; two 1 x 1 frames from a FRAME write of 0
 bankhold   two 7 x 2 frames with the pixel source paused 3000 and 2000      4.5               R2
-           cycles in mid-row and at a row end, a window pause and a history
-           pause, while the other sources run on
+           cycles in mid-row and at a row end, a window pause and a
+           history pause, while the other sources run on
 apbbusy    ``rst_n`` held low while software writes the configuration and   7.1, 8.4          R5
            COMMIT: BUSY reads 1, a THRESH write, a NOISE_A write and a
            second COMMIT end with ``pslverr`` in bounded time, nothing
-           changes; on release the pending request is taken and two
-           frames run bit-exact
+           changes; on release the pending request is taken and two frames
+           run bit-exact
 =========  ===============================================================  ================  ===========
 
 Review cases F7, F8, L5 and L6 concern timing, the clock tree and the power
