@@ -1,0 +1,183 @@
+# ==============================================================================
+# Makefile    Synthesis, layout stages and checks of tnr
+# ==============================================================================
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+
+DESIGN ?= design.json
+BUILD  ?= build/tnr
+
+json_field = $(shell python3 -c 'import json, sys; v = json.load(open(sys.argv[1]))$(1); print(" ".join(v) if isinstance(v, list) else v)' $(DESIGN) 2>/dev/null)
+
+export TOP         := $(call json_field,["top"])
+export RTL_FILES   := $(call json_field,["files"])
+export RTL_INCLUDE := $(call json_field,["inc"])
+export MACROS      := $(call json_field,["macros"])
+export THREADS
+export BUILD
+
+# ------------------------------------------------------------------------------
+# Kit
+# ------------------------------------------------------------------------------
+
+KIT      := $(FLOW_HOME)/platforms/asap7
+KIT_LIBS := $(KIT)/lib/NLDM
+VTS      := LVT RVT SLVT
+VT_TAGS  := L R SL
+
+export SITE           := asap7sc7p5t
+export TECH_LEF       := $(KIT)/lef/asap7_tech_1x_201209.lef
+export CELL_LEFS      := $(foreach tag,$(VT_TAGS),$(KIT)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+export MACRO_LEFS     := $(KIT)/lef/fakeram7_128x64.lef $(KIT)/lef/fakeram7_64x256.lef
+export MACRO_LIBS     := $(KIT_LIBS)/fakeram7_128x64.lib $(KIT_LIBS)/fakeram7_64x256.lib
+export CELL_LIBS_SLOW := $(foreach vt,$(VTS),\
+                           $(KIT_LIBS)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                           $(KIT_LIBS)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                           $(KIT_LIBS)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+                           $(KIT_LIBS)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                           $(KIT_LIBS)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+export KIT_TRACKS     := $(KIT)/openRoad/make_tracks.tcl
+export KIT_RC         := $(KIT)/setRC.tcl
+export TAP_CELL       := TAPCELL_ASAP7_75t_R
+
+# Weak cells, latches and flops that have no scan twin
+export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHLx* DLLx*
+
+# ------------------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------------------
+
+SDC_FILES         := $(wildcard constraints/*.sdc)
+export SYNTH_SDC  := constraints/tnr_func.sdc
+export FLOW_SDC   := constraints/tnr_func.sdc
+export SYNTH_NETLIST := $(BUILD)/synth.v
+
+# ------------------------------------------------------------------------------
+# Content sums
+# ------------------------------------------------------------------------------
+
+# A stage's sum file is rewritten only when the content of its inputs changed, so make reruns exactly those stages.
+STAGE_SETTINGS = $(TOP) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(CELL_LIBS_SLOW) $(MACRO_LIBS) $(DONT_USE_CELLS) $(TAP_CELL)
+
+define write_sum
+	@mkdir -p $(@D)
+	@md5sum $(filter-out FORCE,$^) > $@.new
+	@echo '$(STAGE_SETTINGS)' >> $@.new
+	@cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@
+endef
+
+FORCE:
+.PHONY: FORCE
+
+FLOW_COMMON := flow/common.tcl $(SDC_FILES) tools/tools.mk
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+synth: $(BUILD)/synth.v
+
+$(BUILD)/synth.sum: $(RTL_FILES) $(DESIGN) tools/synth.tcl $(SDC_FILES) tools/tools.mk FORCE
+	$(write_sum)
+
+$(BUILD)/synth.v: $(BUILD)/synth.sum
+	$(SYNTH_RUN) > $(BUILD)/synth.log 2>&1 || (tail -20 $(BUILD)/synth.log; false)
+	@grep -E '^(cells|registers|area|worst slack)' $(BUILD)/synth.log
+
+# ------------------------------------------------------------------------------
+# Layout stages, each from the database of the one before
+# ------------------------------------------------------------------------------
+
+STAGES := floorplan pdn taps scan_swap global_place scan_stitch detail_place
+
+$(BUILD)/floorplan.sum:    $(BUILD)/synth.v         flow/floorplan.tcl    $(FLOW_COMMON) FORCE ; $(write_sum)
+$(BUILD)/pdn.sum:          $(BUILD)/floorplan.odb   flow/pdn.tcl          $(FLOW_COMMON) FORCE ; $(write_sum)
+$(BUILD)/taps.sum:         $(BUILD)/pdn.odb         flow/taps.tcl         $(FLOW_COMMON) FORCE ; $(write_sum)
+$(BUILD)/scan_swap.sum:    $(BUILD)/taps.odb        flow/scan_swap.tcl    $(FLOW_COMMON) FORCE ; $(write_sum)
+$(BUILD)/global_place.sum: $(BUILD)/scan_swap.odb   flow/global_place.tcl $(FLOW_COMMON) FORCE ; $(write_sum)
+$(BUILD)/scan_stitch.sum:  $(BUILD)/global_place.odb flow/scan_stitch.tcl $(FLOW_COMMON) FORCE ; $(write_sum)
+$(BUILD)/detail_place.sum: $(BUILD)/scan_stitch.odb flow/detail_place.tcl $(FLOW_COMMON) FORCE ; $(write_sum)
+
+$(foreach stage,$(STAGES),$(BUILD)/$(stage).odb): $(BUILD)/%.odb: $(BUILD)/%.sum
+	@echo "stage $*"
+	@/usr/bin/time -f "stage $* %e s" $(PNR_RUN) -log $(BUILD)/$*.log flow/$*.tcl > /dev/null 2> $(BUILD)/$*.time \
+	    || (tail -20 $(BUILD)/$*.log; false)
+	@cat $(BUILD)/$*.time
+
+floorplan: $(BUILD)/floorplan.odb
+pdn:       $(BUILD)/pdn.odb
+place:     $(BUILD)/detail_place.odb
+
+.PHONY: synth floorplan pdn place
+
+# ------------------------------------------------------------------------------
+# Picture and sign-off's early check
+# ------------------------------------------------------------------------------
+
+picture: doc/tnr_placed.png
+
+doc/tnr_placed.png: $(BUILD)/detail_place.odb scripts/picture.tcl
+	LAYOUT_DEF=$(BUILD)/detail_place.def PICTURE=$@ $(OPENROAD_RUN) scripts/picture.tcl > $(BUILD)/picture.log 2>&1
+
+early: $(BUILD)/detail_place.odb
+	$(SIGNOFF) run signoff/tnr.toml --early $(BUILD)/detail_place.def
+
+.PHONY: picture early
+
+# ------------------------------------------------------------------------------
+# The project's own checks
+# ------------------------------------------------------------------------------
+
+FLOORPLAN_DEF ?= $(BUILD)/floorplan.def
+PLACED_DEF    ?= $(BUILD)/detail_place.def
+FANOUT_SCOPES := u_search u_update
+STAGE_SCOPE   := u_update
+
+check-floorplan:
+	FLOORPLAN_DEF=$(FLOORPLAN_DEF) $(OPENROAD_RUN) scripts/check_floorplan.tcl > $(BUILD)/check_floorplan.log 2>&1; \
+	    status=$$?; grep -E '^(ok|FAIL) |check:' $(BUILD)/check_floorplan.log; exit $$status
+	PLACED_DEF=$(PLACED_DEF) $(OPENROAD_RUN) scripts/check_scan.tcl > $(BUILD)/check_scan.log 2>&1; \
+	    status=$$?; grep -E '^FAIL |check:|balanced|pclk chain' $(BUILD)/check_scan.log; exit $$status
+
+check-fanout:
+	PLACED_DEF=$(PLACED_DEF) FANOUT_SCOPES="$(FANOUT_SCOPES)" $(OPENROAD_RUN) scripts/check_fanout.tcl \
+	    > $(BUILD)/check_fanout.log 2>&1; status=$$?; grep -E '^(registers|largest|over|FAIL)|check:' $(BUILD)/check_fanout.log; exit $$status
+
+check-stages:
+	PLACED_DEF=$(PLACED_DEF) STAGE_SCOPE=$(STAGE_SCOPE) $(OPENROAD_RUN) scripts/check_stages.tcl \
+	    > $(BUILD)/check_stages.log 2>&1; status=$$?; grep -E '^(stage|s[0-9]|FAIL)' $(BUILD)/check_stages.log; exit $$status
+
+check-slvt:
+	python3 scripts/check_slvt.py $(PLACED_DEF)
+
+checks: check-floorplan check-fanout check-stages check-slvt
+
+.PHONY: check-floorplan check-fanout check-stages check-slvt checks
+
+# ------------------------------------------------------------------------------
+# Each check seen to fail on a bad input
+# ------------------------------------------------------------------------------
+
+# Case script, the layout it spoils, the check, the variable that points the check at it, and the failure expected
+CHECK_CASES := flow_flipped_buffer:floorplan:check-floorplan:FLOORPLAN_DEF:FAIL.*pins.face.west \
+               flow_broken_chain:detail_place:check-floorplan:PLACED_DEF:FAIL.chain \
+               flow_wide_fanout:detail_place:check-fanout:PLACED_DEF:over.24:.u_search \
+               flow_far_stage:detail_place:check-stages:PLACED_DEF:[0-9]{2}.stages.more \
+               flow_slvt_heavy:detail_place:check-slvt:PLACED_DEF:FAIL.SLVT
+
+test-checks: $(BUILD)/detail_place.odb
+	@mkdir -p $(BUILD)/cases
+	@for entry in $(CHECK_CASES); do \
+	    IFS=: read name layout check variable expected <<< "$$entry"; \
+	    GOOD_DEF=$(BUILD)/$$layout.def BAD_DEF=$(BUILD)/cases/$$name.def \
+	        $(OPENROAD_RUN) tests/cases/$$name.tcl > $(BUILD)/cases/$$name.log 2>&1 || { echo "$$name: no bad input"; exit 1; }; \
+	    if $(MAKE) --no-print-directory $$check $$variable=$(BUILD)/cases/$$name.def > $(BUILD)/cases/$$name.out 2>&1; then \
+	        echo "$$name: $$check passed a bad input"; exit 1; \
+	    fi; \
+	    grep -q -E "$$expected" $(BUILD)/cases/$$name.out || { echo "$$name: $$check failed otherwise"; exit 1; }; \
+	    echo "$$name: $$check fails as expected"; \
+	done
+
+.PHONY: test-checks

@@ -1,0 +1,16 @@
+# ==============================================================================
+# global_place.tcl    Timing-driven global placement
+# ==============================================================================
+
+source flow/common.tcl
+open_stage scan_swap
+
+# SLVT is kept for setup repair after placement, where it is spent on the late paths alone.
+set_dont_use [concat $::env(DONT_USE_CELLS) $slvt_cells]
+global_placement -timing_driven -density $place_density
+
+global_connect
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+
+save_stage global_place
