@@ -446,5 +446,78 @@ enable off while ``scan_en`` is high. Shift runs at 100 MHz on both clocks.
 10 Floorplan
 ============
 
-(Outline, macro placement, pins, power grid and clock plan, with their derived
-sizes and margins.)
+10.1 Size and outline
+---------------------
+
+The design was first planned at about 48,000 placed cells. The first full-size
+synthesis gave 23,702 cells and placement 28,061 standard cells before the
+clock tree, and eight units a column would add only about 4,000 (see the run
+log). The planned size is therefore corrected to about 32,000 placed cells
+after the clock tree and repair, with ``AD_PER_COL`` = 4. The sign-off ceiling
+of 96,000 cells is unchanged.
+
+The outline follows from the synthesized netlist at the floorplan, as shown in
+the table below.
+
+=================================  =====================================
+Item                               Value
+=================================  =====================================
+Standard-cell area (synthesized)   3,963 um2
+Macro area                         8 x 361.2 + 2 x 1,556.1 = 6,001 um2
+Starting utilization               53%
+Core area                          (3,963 + 6,001) / 0.53 = 18,800 um2
+Core, 1.5:1                        167.8 x 112.0 um
+Die (2.16 um margin)               172.1 x 116.3 um
+=================================  =====================================
+
+10.2 Macros
+-----------
+
+The macros follow the data flow from west to east. The three input buffers are
+stacked against the north-west corner, mirrored so that their pins face east
+into a 19.4 um channel. The two window SRAMs stand on a 10.8 um strip of rows
+along the south edge, left of centre, with their pins facing each other across
+a 17.3 um channel that holds the read registers. The five history banks stand
+in two columns at the south-east with their pins facing a 19.4 um channel, with
+the update pipeline above them and the output registers on the east edge.
+
+Every macro has a 2.16 um halo. The channels in front of the pins are held to
+60% density during placement, to keep room for the hold buffers that every
+SRAM input needs (about 50 ps at every corner, five buffers an input). Rows
+shorter than 5.4 um beside a macro are cut.
+
+10.3 Pins
+---------
+
+Each pin group lies on one stretch of edge over its target logic, with
+standard-cell rows behind it, as given in the table below.
+
+==================  =====  ===========  ===========================================
+Group               Edge   Layers       Stretch
+==================  =====  ===========  ===========================================
+Block input         west   M4, M6       south strip to the input buffers' halo
+Window refill       south  M5, M7       under the window SRAMs
+History refill      south  M5, M7       under the history banks
+Output              east   M4, M6       above the history banks
+Test                north  M5, M7       15% to 45% of the width
+Clocks and resets   north  M5, M7       middle of the edge
+APB                 north  M5, M7       55% to 90% of the width
+==================  =====  ===========  ===========================================
+
+10.4 Power grid
+---------------
+
+The grid has M1 and M2 rails on every row, M5 and M6 straps at 5.4 um and M7
+straps of 0.544 um at 10.8 um, which are the block's power pins. Over the
+macros the M5 and M6 straps are denser (2.16 and 2.7 um), because the history
+bank cluster draws about 6.9 W/mm2 against about 2.5 W/mm2 for the block. M8
+and M9 are left to the top. Signals route on M2 to M7 and clocks on M4 to M7.
+
+10.5 Clock plan
+---------------
+
+The clock enters at the middle of the north edge. The tree is to be built on
+M5 and M6 wire settings with strong buffers, with the macros' clock pins on
+leaf buffers of their own, to meet 350 ps of insertion and 80 ps of skew at SS
+and FF. The port registers on the west, south and east edges form one balanced
+group within 30 ps of the clock's mean arrival. The tree is not built yet.

@@ -11,7 +11,7 @@ patience = 3
 # ------------------------------------------------------------------------------
 
 [files]
-synth = "build/tnr/synth/tnr.v"
+synth = "build/tnr/synth.v"
 def   = "build/tnr/final/tnr.def"
 gds   = "build/tnr/final/tnr.gds"
 
@@ -38,6 +38,15 @@ model = ["rtl/models/fakeram7_128x64.sv"]
 [[macro]]
 name  = "fakeram7_64x256"
 model = ["rtl/models/fakeram7_64x256.sv"]
+
+# The two SRAM models stand in for kit macros, so they are simulated as written.
+[[mutants.keep]]
+module = "fakeram7_128x64"
+reason = "simulation model of a kit macro, not part of the design"
+
+[[mutants.keep]]
+module = "fakeram7_64x256"
+reason = "simulation model of a kit macro, not part of the design"
 
 # ------------------------------------------------------------------------------
 # Crossings
