@@ -37,6 +37,7 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # Build
 # ------------------------------------------------------------------------------
 
-synthesize
+# The inner stages guide the equivalence check and leave the netlist as it is.
+synthesize -stages $::env(SYNTH_STAGES)
 report_results
 write_netlist -flat $::env(SYNTH_NETLIST)

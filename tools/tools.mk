@@ -9,7 +9,8 @@ THREADS     := 4
 # ------------------------------------------------------------------------------
 
 SYNTH       := gatesyn
-SYNTH_RUN    = $(SYNTH) tools/synth.tcl
+SYNTH_STAGES = $(BUILD)/synth_stages
+SYNTH_RUN    = rm -rf $(SYNTH_STAGES) && SYNTH_STAGES=$(SYNTH_STAGES) $(SYNTH) tools/synth.tcl
 
 # ------------------------------------------------------------------------------
 # Layout
@@ -17,6 +18,15 @@ SYNTH_RUN    = $(SYNTH) tools/synth.tcl
 
 PNR         := laypnr
 PNR_RUN      = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
+
+# ------------------------------------------------------------------------------
+# Equivalence of the placed netlist with the RTL
+# ------------------------------------------------------------------------------
+
+EQUIV        := eqcheck
+EQUIV_BUDGET := 900
+EQUIV_RUN     = SYNTH=$(SYNTH) PNR_RUN="$(PNR_RUN)" EQUIV=$(EQUIV) EQUIV_BUDGET=$(EQUIV_BUDGET) \
+                SYNTH_STAGES=$(SYNTH_STAGES) bash tools/equiv.sh
 
 # ------------------------------------------------------------------------------
 # Open tools: pictures and the project's checks
