@@ -4,6 +4,8 @@
 
 include tools/tools.mk
 
+FLOW_HOME ?= /opt/orfs/flow
+
 SHELL := /bin/bash
 
 DESIGN ?= design.json
@@ -135,6 +137,10 @@ PLACED_DEF    ?= $(BUILD)/detail_place.def
 FANOUT_SCOPES := u_search u_update
 STAGE_SCOPE   := u_update
 
+# The stitched, placed netlist against the RTL, with scan enable low and the scan outputs left out
+equiv: $(BUILD)/detail_place.odb
+	$(EQUIV_RUN) $(PLACED_DEF)
+
 check-floorplan:
 	FLOORPLAN_DEF=$(FLOORPLAN_DEF) $(OPENROAD_RUN) scripts/check_floorplan.tcl > $(BUILD)/check_floorplan.log 2>&1; \
 	    status=$$?; grep -E '^(ok|FAIL) |check:' $(BUILD)/check_floorplan.log; exit $$status
@@ -154,7 +160,7 @@ check-slvt:
 
 checks: check-floorplan check-fanout check-stages check-slvt
 
-.PHONY: check-floorplan check-fanout check-stages check-slvt checks
+.PHONY: equiv check-floorplan check-fanout check-stages check-slvt checks
 
 # ------------------------------------------------------------------------------
 # Each check seen to fail on a bad input
@@ -165,10 +171,29 @@ CHECK_CASES := flow_flipped_buffer:floorplan:check-floorplan:FLOORPLAN_DEF:FAIL.
                flow_broken_chain:detail_place:check-floorplan:PLACED_DEF:FAIL.chain \
                flow_wide_fanout:detail_place:check-fanout:PLACED_DEF:over.24:.u_search \
                flow_far_stage:detail_place:check-stages:PLACED_DEF:[0-9]{2}.stages.more \
-               flow_slvt_heavy:detail_place:check-slvt:PLACED_DEF:FAIL.SLVT
+               flow_slvt_heavy:detail_place:check-slvt:PLACED_DEF:FAIL.SLVT \
+               flow_swapped_gate:detail_place:equiv:PLACED_DEF:Verdict:.NOT-EQUIVALENT
+
+# Case script, the stage it spoils the input of, and the failure expected of that stage
+GUARD_CASES := flow_open_output:floorplan:endpoints:.65.timing.endpoints.are.unconstrained \
+               flow_lost_register:floorplan:constraints:.2.warnings \
+               flow_moved_macros:global_place:macros:.3.placement.faults \
+               flow_open_supply:global_place:supply:.1.supply.pins.are.unconnected
 
 test-checks: $(BUILD)/detail_place.odb
 	@mkdir -p $(BUILD)/cases
+	@for entry in $(GUARD_CASES); do \
+	    IFS=: read name stage expected <<< "$$entry"; \
+	    case=$(BUILD)/cases/$$name; rm -rf $$case; mkdir -p $$case; \
+	    GOOD_BUILD=$(BUILD) CASE_BUILD=$$case $(PNR_RUN) -log $$case/case.log tests/cases/$$name.tcl > /dev/null 2>&1 \
+	        || { echo "$$name: no bad input"; exit 1; }; \
+	    sdc=$(FLOW_SDC); [ -f $$case/constraints.sdc ] && sdc=$$case/constraints.sdc; \
+	    if BUILD=$$case FLOW_SDC=$$sdc $(PNR_RUN) -log $$case/$$stage.log flow/$$stage.tcl > /dev/null 2>&1; then \
+	        echo "$$name: $$stage passed a bad input"; exit 1; \
+	    fi; \
+	    grep -q -E "$$expected" $$case/$$stage.log || { echo "$$name: $$stage failed otherwise"; exit 1; }; \
+	    echo "$$name: $$stage fails as expected ($$(grep -o -E "$$expected" $$case/$$stage.log))"; \
+	done
 	@for entry in $(CHECK_CASES); do \
 	    IFS=: read name layout check variable expected <<< "$$entry"; \
 	    GOOD_DEF=$(BUILD)/$$layout.def BAD_DEF=$(BUILD)/cases/$$name.def \
@@ -181,3 +206,12 @@ test-checks: $(BUILD)/detail_place.odb
 	done
 
 .PHONY: test-checks
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+ci:
+	@SIGNOFF="$(SIGNOFF)" MAKE="$(MAKE)" PLACED_DEF=$(PLACED_DEF) bash scripts/ci.sh
+
+.PHONY: ci

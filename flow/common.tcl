@@ -13,6 +13,7 @@ set start_utilization 0.53
 set aspect_ratio      1.5
 set core_margin       2.16
 set macro_halo        2.16
+set macro_grid        {0.432 2.16}
 set row_min_width     5.4
 set south_strip       10.8
 set west_channel      19.44
@@ -60,7 +61,7 @@ proc read_timing_views {} {
 proc open_stage {name {constrained 1}} {
     read_timing_views
     read_db $::build/$name.odb
-    if {$constrained} { read_sdc $::env(FLOW_SDC) }
+    if {$constrained} { read_constraints }
     source $::env(KIT_RC)
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
@@ -68,4 +69,96 @@ proc open_stage {name {constrained 1}} {
 proc save_stage {name} {
     write_db $::build/$name.odb
     write_def $::build/$name.def
+}
+
+# ------------------------------------------------------------------------------
+# Guards
+# ------------------------------------------------------------------------------
+
+# The timer only warns where an SDC query matches nothing, and the command is then dropped, so any warning while
+# the constraints are read stops the stage.
+proc read_constraints {} {
+    tee -variable messages [list read_sdc $::env(FLOW_SDC)]
+    set warnings [lsearch -all -inline [split $messages \n] {*WARNING*}]
+    if {[llength $warnings] > 0} {
+        error "constraints: [llength $warnings] warnings while reading $::env(FLOW_SDC), such as a query that matches nothing"
+    }
+}
+
+# check_setup also lists the reset synchronizer inputs, which only a set_max_delay from an unclocked port bounds, so
+# an endpoint counts as unconstrained only where no timed path ends at it. Pins that match open_pins and have no net
+# yet (the scan inputs before stitching) are passed over.
+proc check_endpoints {{open_pins {}}} {
+    tee -quiet -variable report [list check_setup -verbose -unconstrained_endpoints]
+    set unconstrained {}
+    foreach line [split $report \n] {
+        if {![regexp {^\s+(\S+)$} $line -> name]} continue
+        if {$open_pins ne "" && [string match $open_pins $name]} {
+            set pin [[ord::get_db_block] findITerm $name]
+            if {$pin ne "NULL" && [$pin getNet] eq "NULL"} continue
+        }
+        set endpoint [get_pins -quiet $name]
+        if {$endpoint eq ""} { set endpoint [get_ports -quiet $name] }
+        if {[llength [find_timing_paths -to $endpoint -path_delay max]] > 0} continue
+        lappend unconstrained $name
+    }
+    foreach name [lrange $unconstrained 0 19] { puts "unconstrained endpoint $name" }
+    if {[llength $unconstrained] > 0} {
+        error "endpoints: [llength $unconstrained] timing endpoints are unconstrained"
+    }
+}
+
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set core  [$block getCoreArea]
+    lassign [lmap step $::macro_grid {expr {round($step * $dbu)}}] grid_x grid_y
+
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+    }
+
+    set faults {}
+    foreach inst $macros {
+        set name [$inst getName]
+        set box  [$inst getBBox]
+        if {![$inst isPlaced]} {
+            lappend faults "$name is not placed"
+            continue
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            lappend faults "$name lies outside the core"
+        }
+        if {[$box xMin] % $grid_x != 0 || [$box yMin] % $grid_y != 0} {
+            lappend faults [format "%s at (%.3f, %.3f) is off the %s um grid" $name \
+                [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] [join $::macro_grid " x "]]
+        }
+        foreach other [lrange $macros [expr {[lsearch -exact $macros $inst] + 1}] end] {
+            set other_box [$other getBBox]
+            if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+                [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+                lappend faults "$name overlaps [$other getName]"
+            }
+        }
+    }
+    foreach fault $faults { puts "macro fault: $fault" }
+    if {[llength $faults] > 0} {
+        error "macros: [llength $faults] placement faults"
+    }
+}
+
+proc check_supply_pins {} {
+    set open {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach pin [$inst getITerms] {
+            if {[[$pin getMTerm] getSigType] in {POWER GROUND} && [$pin getNet] eq "NULL"} {
+                lappend open "[$inst getName]/[[$pin getMTerm] getName]"
+            }
+        }
+    }
+    foreach name [lrange $open 0 19] { puts "unconnected supply pin $name" }
+    if {[llength $open] > 0} {
+        error "supply: [llength $open] supply pins are unconnected"
+    }
 }

@@ -9,7 +9,8 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] { read_lef $lef }
 read_timing_views
 read_verilog $::env(SYNTH_NETLIST)
 link_design $::env(TOP)
-read_sdc $::env(FLOW_SDC)
+read_constraints
+check_endpoints
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -64,8 +65,9 @@ proc macros_named {pattern} {
 }
 
 proc put_macro {inst x y orientation} {
+    lassign $::macro_grid grid_x grid_y
     place_macro -macro_name [$inst getName] -orientation $orientation \
-        -location [list [snap [expr {$::core_margin + $x}] 0.432] [snap [expr {$::core_margin + $y}] 2.16]]
+        -location [list [snap [expr {$::core_margin + $x}] $grid_x] [snap [expr {$::core_margin + $y}] $grid_y]]
 }
 
 proc macro_size {inst} {
@@ -106,6 +108,7 @@ foreach inst $history_banks index [lsearch -all $history_banks *] {
 set history_top [expr {$south_strip + $east_count * $bank_height}]
 
 foreach inst $macros { $inst setPlacementStatus FIRM }
+check_macros
 
 # ------------------------------------------------------------------------------
 # Rows, halos and keep-outs

@@ -45,4 +45,12 @@ add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
 
+# ------------------------------------------------------------------------------
+# Supply connections
+# ------------------------------------------------------------------------------
+
+check_supply_pins
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+
 save_stage pdn

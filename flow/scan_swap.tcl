@@ -28,5 +28,6 @@ foreach inst [$block getInsts] {
 }
 puts "scan swap: $swapped flops"
 global_connect
+check_supply_pins
 
 save_stage scan_swap

@@ -1,0 +1,61 @@
+#!/usr/bin/env bash
+# ==============================================================================
+# ci.sh    Sign-off checks, layout, equivalence and floorplan checks
+# ==============================================================================
+set -uo pipefail
+
+pending=signoff/pending
+logs=$BUILD/ci
+mkdir -p "$logs"
+
+failed=0
+summary=()
+
+# Rows of the project's own checks have a key without a colon, then the figure and the reason.
+pending_row() {
+    [ -f "$pending" ] && grep -E "^$1[[:space:]]" "$pending" | head -1
+}
+
+# Each part runs whatever the others did, so one report shows every miss. A sign-off run passes on exit 0 (PASS,
+# OPEN or PARTIAL). A project check that fails passes only as a listed miss, and a listed row whose check passes
+# must be removed.
+part() {
+    local name=$1 kind=$2
+    shift 2
+    local start=$SECONDS status verdict row
+    echo "=== $name: $*"
+    "$@" 2>&1 | tee "$logs/$name.log"
+    status=${PIPESTATUS[0]}
+    row=$(pending_row "$name")
+
+    if [ "$kind" = signoff ]; then
+        verdict=$(grep -o -E '^SIGNOFF [A-Z]+' "$logs/$name.log" | tail -1)
+        if [ "$status" -ne 0 ] || ! [[ "$verdict" =~ ^SIGNOFF\ (PASS|OPEN|PARTIAL)$ ]]; then
+            verdict="${verdict:-no verdict} (exit $status)"
+            failed=1
+        fi
+    elif [ "$status" -eq 0 ] && [ -n "$row" ]; then
+        verdict="pass, but listed in $pending: remove the row"
+        failed=1
+    elif [ "$status" -eq 0 ]; then
+        verdict=pass
+    elif [ "$kind" = check ] && [ -n "$row" ]; then
+        verdict="listed miss: $(sed -E 's/^[^[:space:]]+[[:space:]]+//' <<< "$row")"
+    else
+        verdict="FAIL (exit $status)"
+        failed=1
+    fi
+    summary+=("$(printf '%-16s %5d s   %s' "$name" $((SECONDS - start)) "$verdict")")
+}
+
+part function        signoff "$SIGNOFF" run -j "$THREADS" signoff/tnr.toml --only lock,design,bench,mutants --out build/signoff/ci
+part place           build   "$MAKE" --no-print-directory place
+part equiv           check   "$MAKE" --no-print-directory equiv
+part early           signoff "$SIGNOFF" run -j "$THREADS" signoff/tnr.toml --early "$PLACED_DEF" --out build/signoff/early
+part check-floorplan check   "$MAKE" --no-print-directory check-floorplan
+
+echo
+echo "=== summary"
+printf '%s\n' "${summary[@]}"
+printf '%-16s %5d s   %s\n' total "$SECONDS" "$([ $failed -eq 0 ] && echo pass || echo FAIL)"
+exit $failed
