@@ -9,6 +9,8 @@ logs=$BUILD/ci
 mkdir -p "$logs"
 
 failed=0
+passed_parts=0
+failed_parts=0
 summary=()
 
 # Rows of the project's own checks have a key without a colon, then the figure and the reason.
@@ -22,7 +24,8 @@ pending_row() {
 part() {
     local name=$1 kind=$2
     shift 2
-    local start=$SECONDS status verdict row
+    local start=$SECONDS status verdict row failed_before=$failed
+    failed=0
     echo "=== $name: $*"
     "$@" 2>&1 | tee "$logs/$name.log"
     status=${PIPESTATUS[0]}
@@ -45,6 +48,12 @@ part() {
         verdict="FAIL (exit $status)"
         failed=1
     fi
+    if [ "$failed" -ne 0 ]; then
+        failed_parts=$((failed_parts + 1))
+    else
+        passed_parts=$((passed_parts + 1))
+    fi
+    [ "$failed_before" -ne 0 ] && failed=1
     summary+=("$(printf '%-16s %5d s   %s' "$name" $((SECONDS - start)) "$verdict")")
 }
 
@@ -58,4 +67,5 @@ echo
 echo "=== summary"
 printf '%s\n' "${summary[@]}"
 printf '%-16s %5d s   %s\n' total "$SECONDS" "$([ $failed -eq 0 ] && echo pass || echo FAIL)"
+echo "$passed_parts passed, $failed_parts failed"
 exit $failed
