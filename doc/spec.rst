@@ -291,38 +291,47 @@ A pixel's read registers are loaded at its read edge and the macros take the
 address at the next edge. The registers of stage k are named ``s<k>_...`` and
 are loaded k + 1 edges after the read edge, so stage 17, which is ``out_data``
 itself, is loaded at edge 18. The first stage carries the macro read (218 ps,
-240 ps derated), the word select and d, and is the slowest. Every other stage
-lands within 180 ps of it.
+240 ps derated) and the word select. It registers the NIR channels as the two
+terms z | ~x_h and z & ~x_h, whose sum is z + ~x_h, so that d and -d are formed
+in stage 2. Every stage must land within 180 ps of the slowest.
 
-The stages are listed in the table below. Each estimate is the worst path into
-the stage after synthesis at SS and 889 ps, with the 5% derate and 27 ps of
-uncertainty, launch included. Stage 1 rests on the macro's typical view, so its
+Carry chains that do not fit a stage are built as parallel-prefix or
+carry-select adders (``tnr_update_add``) whose inner nets are kept through
+synthesis, because synthesis would otherwise trade the spare time for area and
+rebuild them as ripple chains. The word selects of stage 1 are registered once
+for every byte of the selected words, and each half of every product row takes
+its own copy of K or 1024 - K, which keeps every register within 24 sinks.
+
+The stages are listed in the table below. Each figure is the worst path into
+the stage after placement at SS and 889 ps, with ideal clocks and the 5%
+derate, launch included. Stage 1 rests on the macro's typical view, so its
 figure is an estimate. Stages 2 to 14 also carry the base word and the errors
 in ``s<k>_chan`` and the flags in ``s<k>_first`` and ``s<k>_motion``.
 
-=====  ================================  ===================================================  =======
-Stage  Registers                         Contents                                             SS (ps)
-=====  ================================  ===================================================  =======
-1      ``s1_base``, ``s1_d``             word select, x_h = z when VALID is clear, d          820
-2      ``s2_d_abs``, ``s2_noise``        e_ch = z.ch - x_h.ch, abs d, rows of R to two        740
-3      ``s3_square``, ``s3_r``           rows of d^2 to two, R, MOTION, forcing of Pp         745
-4      ``s4_dsq``, ``s4_r3``             d^2 and 3R                                           690
-5      ``s5_var_sum``, ``s5_var_round``  rows of c d^2 + 256 P to two, carry of bits 7:0      705
-6      ``s6_var_low``                    bits 18:8 of c d^2 + 256 P                           725
-7      ``s7_pp``                         bits 27:19 and saturation, Pp                        650
-8      ``s8_s``, ``s8_s3``               S and 3S                                             740
-9-13   ``s9_rem`` to ``s13_rem``         one radix-4 digit of 1024 Pp / S each                745-765
-14     ``s14_gain_r`` to ``s14_keep``    rounding, four copies of K and 1024 - K              720
-15     ``s15_product``                   rows of K e_ch + 512 and (1024 - K) Pp + 512 to two  750
-16     ``s16_step``, ``s16_p``           products, bits 23:10, and P'                         755
-17     ``out_data``                      y_ch = x_h.ch + step, output word                    740
-=====  ================================  ===================================================  =======
+=====  =====================================  =====================================================  =======
+Stage  Registers                              Contents                                               SS (ps)
+=====  =====================================  =====================================================  =======
+1      ``s1_base``, ``s1_nir_or``             word select, x_h = z when VALID is clear, NIR terms    623
+2      ``s2_d_abs``, ``s2_noise``             e_ch, d, abs d, MOTION, forcing of Pp, R rows to two   683
+3      ``s3_square``, ``s3_noise_low``        rows of d^2 to two, bits 10:0 of R's sum               678
+4      ``s4_dsq``, ``s4_r``                   d^2, bits 20:11 of R's sum and saturation              682
+5      ``s5_var_sum``, ``s5_r3``              rows of c d^2 + 256 P to two, 3R                       643
+6      ``s6_var_low``                         bits 11:0 of c d^2 + 256 P                             654
+7      ``s7_pp``                              bits 27:12 and saturation, Pp                          669
+8      ``s8_s``, ``s8_s3``, ``s8_even``       S, 3S, which of S, 2S and 3S end in two zero bits      603
+9-13   ``s9_rem`` to ``s13_rem``              one radix-4 digit of 1024 Pp / S each                  675-683
+14     ``s14_gain_low`` to ``s14_keep_high``  rounding, two copies of K and 1024 - K per product     671
+15     ``s15_product``                        rows of K e_ch + 512 and (1024 - K) Pp + 512 to three  653
+16     ``s16_step``, ``s16_p``                last row level, products, bits 23:10, and P'           599
+17     ``out_data``                           y_ch = x_h.ch + step, output word                      657
+=====  =====================================  =====================================================  =======
 
 Because Pp is below S, K is formed from the quotient of 1024 Pp by S, five
 radix-4 digits in stages 9 to 13, and the rounding bit (twice the remainder at
-least S) in stage 14. Each channel multiplier takes its own copy of K and the P'
-product takes 1024 - K. The blend lies between x_h and z, so stage 17 needs no
-clamp.
+least S) in stage 14. Each digit compares 4 rem with S, 2S and 3S in three
+adders at once. The two low bits of 4 rem are 0, so only their borrow, known
+from stage 8, enters those adders. The blend lies between x_h and z, so stage
+17 needs no clamp.
 
 7 Configuration and frames
 ==========================
@@ -481,7 +490,9 @@ a 17.3 um channel that holds the read registers. The five history banks stand
 in two columns at the south-east with their pins facing a 19.4 um channel, with
 the update pipeline above them and the output registers on the east edge.
 
-Every macro has a 2.16 um halo. The channels in front of the pins are held to
+Every macro has a 2.16 um halo. Stacked macros stand 2.16 um apart, because
+the lowest pin of a macro abutting another can't be reached on M4 beside the
+lower one's obstruction. The channels in front of the pins are held to
 60% density during placement, to keep room for the hold buffers that every
 SRAM input needs (about 50 ps at every corner, five buffers an input). Rows
 shorter than 5.4 um beside a macro are cut.
@@ -516,8 +527,35 @@ and M9 are left to the top. Signals route on M2 to M7 and clocks on M4 to M7.
 10.5 Clock plan
 ---------------
 
-The clock enters at the middle of the north edge. The tree is to be built on
-M5 and M6 wire settings with strong buffers, with the macros' clock pins on
-leaf buffers of their own, to meet 350 ps of insertion and 80 ps of skew at SS
-and FF. The port registers on the west, south and east edges form one balanced
-group within 30 ps of the clock's mean arrival. The tree is not built yet.
+The clock enters at the middle of the north edge. The ``clk`` tree is built of
+LVT buffers, BUFx24 at the root and BUFx8 to BUFx16f below, with its wires
+estimated on M5 (19 ohm/um, against the platform's 51 for clock wire) and its
+skew bounded to 40 ps. SLVT is held back for the tree and would be used only if
+LVT missed the insertion target. The port registers of the west, south and
+east edges are sinks of the same balanced tree, so they stay near the mean
+arrival without a tree of their own. ``pclk`` has a tree of its own, built the
+same way. ``scan_en`` is given a buffer tree by the fanout limit of 24.
+
+The SRAMs are taken off the clock before the tree is built, because the tree
+builder would otherwise give them a tree of their own that arrives well ahead
+of the registers. Each SRAM is then clocked by a buffer of its own, driven from
+the input of the leaf buffer nearest its clock pin, so that it is clocked with
+the registers around it.
+
+After the tree, the constraints are read again so that the port budgets count
+from the mean arrival, and setup and hold are repaired at SS and FF together.
+Hold is repaired once more with ``scan_en`` free, since sign-off times the scan
+inputs of the flops in both modes. The targets and the results on the final
+layout (extracted, one corner a session) are given in the table below.
+
+================================  ===========  ============  ============
+Item                              Target       SS            FF
+================================  ===========  ============  ============
+Insertion, ``clk`` registers      <= 350 ps    175 to 195    105 to 119
+Skew, ``clk`` registers           <= 80 ps     19.7          13.6
+Port registers from the mean      <= 30 ps     9.1           7.7
+================================  ===========  ============  ============
+
+The slew at the register clock pins is at most 60 ps at TT, and was 27.9 ps.
+The insertion and skew count the register clock pins only, without the clock
+gates and SRAMs, whose clock pins are sinks of the same tree.
