@@ -132,10 +132,10 @@ def window_rows(beats):
     return [[field(beat, 8 * m, 8) for m in range(WINDOW_BYTES)] for beat in beats]
 
 
-def search(current, window):
+def costs(current, window):
     """current: 8 rows of 8 search bytes; window: 14 rows of 24 bytes.
-    Returns (dx, dy, sad) of the winner."""
-    best = None
+    Returns the SAD of every offset, keyed by (dx, dy)."""
+    table = {}
     for dy in DY_RANGE:
         for dx in DX_RANGE:
             sad = 0
@@ -144,10 +144,19 @@ def search(current, window):
                 cur = current[i]
                 for j in range(BLOCK):
                     sad += abs(cur[j] - row[j + dx + 8])
-            key = (sad, abs(dx) + abs(dy), dy, dx)
-            if best is None or key < best:
-                best = key
-    sad, _, dy, dx = best
+            table[(dx, dy)] = sad
+    return table
+
+
+def search_key(offset, sad):
+    dx, dy = offset
+    return (sad, abs(dx) + abs(dy), dy, dx)
+
+
+def search(current, window):
+    """Returns (dx, dy, sad) of the winner."""
+    table = costs(current, window)
+    (dx, dy), sad = min(table.items(), key=lambda item: search_key(*item))
     return dx, dy, sad
 
 

@@ -113,6 +113,127 @@ def periodic_picture(rng, config, seed, period, offset):
 
 
 # ------------------------------------------------------------------------------
+# Search targets
+# ------------------------------------------------------------------------------
+
+OFFSETS = [(dx, dy) for dy in model.DY_RANGE for dx in model.DX_RANGE]
+
+
+def fits(config, k, offset):
+    """The offset's 8 by 8 footprint lies inside the previous frame, so edge
+    replication cannot give a second offset the same cost."""
+    dx, dy = offset
+    bx = k % config.width
+    by = k // config.width
+    return (0 <= 8 * bx + dx <= 8 * config.width - 8 and
+            0 <= 8 * by + dy <= 8 * config.height - 8)
+
+
+def assign_offsets(rng, config):
+    """Every offset at one block of the frame at least, in a random placement."""
+    blocks = config.width * config.height
+    for _ in range(200):
+        remaining = list(OFFSETS)
+        rng.shuffle(remaining)
+        while len(remaining) < blocks:
+            remaining.append(rng.choice(OFFSETS))
+        # edge blocks first, since they take fewer offsets
+        order = sorted(range(blocks), key=lambda k: (sum(fits(config, k, o) for o in OFFSETS), rng.random()))
+        plan = {}
+        for k in order:
+            choice = next((o for o in remaining if fits(config, k, o)), None)
+            if choice is None:
+                break
+            remaining.remove(choice)
+            plan[k] = choice
+        if len(plan) == blocks:
+            return plan
+    raise RuntimeError("no placement of the search offsets")
+
+
+def window_bytes(window, offset):
+    dx, dy = offset
+    return [window[i + dy + 3][j + dx + 8] for i in range(8) for j in range(8)]
+
+
+def pixels_of_bytes(rng, values):
+    return [make_pixel(rng.randrange(4096), rng.randrange(4096), rng.randrange(4096),
+                       (value << 2) | rng.randrange(4)) for value in values]
+
+
+def ranked(values, window):
+    table = model.costs([values[8 * i:8 * i + 8] for i in range(8)], window)
+    return sorted(table.items(), key=lambda item: model.search_key(*item))
+
+
+def matched_block(rng, window, offset, sad):
+    """Search bytes that match the window at offset with exactly this SAD,
+    spread over a few pixels in both directions, and win there alone."""
+    for _ in range(50):
+        values = window_bytes(window, offset)
+        sign = {}
+        remaining = sad
+        while remaining:
+            n = rng.randrange(64)
+            step = min(remaining, rng.randint(1, 4))
+            direction = sign.setdefault(n, rng.choice((-1, 1)))
+            if not 0 <= values[n] + direction * step <= 255:
+                continue
+            values[n] += direction * step
+            remaining -= step
+        order = ranked(values, window)
+        if order[0] == (offset, sad) and order[1][1] > sad:
+            return values
+    raise RuntimeError(f"no block wins alone at {offset} with SAD {sad}")
+
+
+def paired_block(rng, window, winner, other, gap):
+    """Search bytes between two window positions, so that the winner costs gap
+    less than the other offset and every other offset costs more than both.
+    Returns None when the parity of the two positions' distance forbids it."""
+    first = window_bytes(window, winner)
+    second = window_bytes(window, other)
+    distance = sum(abs(a - b) for a, b in zip(first, second))
+    if (distance - gap) % 2 or distance < gap:
+        return None
+    remaining = (distance - gap) // 2
+    values = list(first)
+    order = list(range(64))
+    rng.shuffle(order)
+    for n in order:
+        step = min(remaining, abs(second[n] - first[n]))
+        values[n] += step if second[n] > first[n] else -step
+        remaining -= step
+    ranking = ranked(values, window)
+    low = (distance - gap) // 2
+    if ranking[0] != (winner, low) or ranking[1] != (other, low + gap) or ranking[2][1] <= low + gap:
+        return None
+    return values
+
+
+def key_order(a, b):
+    return model.search_key(a, 0) < model.search_key(b, 0)
+
+
+def follows_rule(a, b, rule):
+    """a wins over b at equal SAD by the given rule of the tie key."""
+    size_a = abs(a[0]) + abs(a[1])
+    size_b = abs(b[0]) + abs(b[1])
+    if rule == "size":
+        return size_a < size_b
+    if rule == "dy":
+        return size_a == size_b and a[1] < b[1]
+    if rule == "dy column":
+        return a[0] == b[0] and a[1] == -b[1] and a[1] < 0
+    return a[1] == b[1] and a[0] == -b[0] and a[0] < 0
+
+
+def tie_pairs(config, k, rule):
+    allowed = [offset for offset in OFFSETS if fits(config, k, offset)]
+    return [(a, b) for a in allowed for b in allowed if a != b and follows_rule(a, b, rule)]
+
+
+# ------------------------------------------------------------------------------
 # Runs
 # ------------------------------------------------------------------------------
 
@@ -347,6 +468,28 @@ def corners():
     run.frame(merged(size(5, 3), BASE), periodic_picture(rng, config, seed, (3, 4), (1, 2)),
               window_picture=window)
     run.frame({}, periodic_picture(rng, config, seed, (3, 4), (3, 3)))
+
+    # P + Q just below and at each power of two from 2^20 to 2^27 of c d^2 + 256 P,
+    # over a flat window so that every block keeps its own position
+    run.start_segment()
+    config = Config(width=4, height=4)
+    flat = [[make_pixel(rng.randrange(4096), rng.randrange(4096), rng.randrange(4096), 0)
+             for _ in range(32)] for _ in range(32)]
+    run.frame(merged(size(4, 4), noise(1, 255, 0), thresholds(1023, 16383)), flat)
+    c = 255
+    picture = []
+    for y in range(32):
+        row = []
+        for x in range(32):
+            variance = model.field(run.previous[y][x], 46, 12)
+            bit = rng.randrange(20, 28)
+            d = 0
+            while d < 1023 and c * (d + 1) ** 2 + 256 * variance < 1 << bit:
+                d += 1
+            d = min(1023, d + rng.randrange(2))
+            row.append(make_pixel(rng.randrange(4096), rng.randrange(4096), rng.randrange(4096), d))
+        picture.append(row)
+    run.frame(noise(1, 255, c), picture)
     return run
 
 
@@ -366,8 +509,61 @@ def apb_busy():
     return run
 
 
+def search():
+    run = Run("search", 10)
+    rng = run.rng
+    run.start_segment()
+    config = Config(width=12, height=10)
+    parity = {offset: n % 2 for n, offset in enumerate(OFFSETS)}
+
+    def windows_from(picture):
+        return model.fabric_streams(model.refit(picture, config), config)[0]
+
+    def frame_of(blocks):
+        return model.image_of_blocks(blocks, config)
+
+    # every offset wins with SAD 0 or 1 against sad_thr 0, history not valid
+    picture = random_picture(rng, config)
+    windows = windows_from(picture)
+    plan = assign_offsets(rng, config)
+    blocks = [pixels_of_bytes(rng, matched_block(rng, model.window_rows(windows[k]), plan[k], parity[plan[k]]))
+              for k in range(len(plan))]
+    run.frame(merged(size(12, 10), noise(16, 32, 64), thresholds(160, 0)), frame_of(blocks),
+              window_picture=picture)
+
+    # again at SAD 37 or 38 against 37, the winner now choosing the history read
+    windows = windows_from(run.previous)
+    plan = assign_offsets(rng, config)
+    blocks = [pixels_of_bytes(rng, matched_block(rng, model.window_rows(windows[k]), plan[k],
+                                                 38 - parity[plan[k]]))
+              for k in range(len(plan))]
+    run.frame(thresholds(160, 37), frame_of(blocks))
+
+    # exact ties under each rule of the key, and near ties won against it
+    windows = windows_from(run.previous)
+    rules = ["size"] * 26 + ["dy"] * 16 + ["dy column"] * 10 + ["dx"] * 18 + ["near"] * 50
+    rng.shuffle(rules)
+    blocks = []
+    sads = []
+    for k, rule in enumerate(rules):
+        window = model.window_rows(windows[k])
+        kinds = ("size", "dy", "dy column", "dx") if rule == "near" else (rule,)
+        kinds = [kind for kind in kinds if tie_pairs(config, k, kind)] or ["size"]
+        values = None
+        while values is None:
+            first, second = rng.choice(tie_pairs(config, k, rng.choice(kinds)))
+            if rule == "near":
+                values = paired_block(rng, window, second, first, rng.choice((1, 2)))
+            else:
+                values = paired_block(rng, window, first, second, 0)
+        blocks.append(pixels_of_bytes(rng, values))
+        sads.append(ranked(values, window)[0][1])
+    run.frame(thresholds(160, sorted(sads)[len(sads) // 2]), frame_of(blocks))
+    return run
+
+
 def main():
-    for build in (workload, stalls, drain, small, commit, resets, corners, bank_hold, apb_busy):
+    for build in (workload, stalls, drain, small, commit, resets, corners, bank_hold, apb_busy, search):
         run = build()
         run.write()
         print(f"{run.name:10s} frames {len(run.records):3d}  pixels {len(run.pixels):6d}")
