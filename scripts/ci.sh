@@ -57,7 +57,7 @@ part() {
     summary+=("$(printf '%-16s %5d s   %s' "$name" $((SECONDS - start)) "$verdict")")
 }
 
-part function        signoff "$SIGNOFF" run -j "$THREADS" signoff/tnr.toml --only lock,design,bench,mutants --out build/signoff/ci
+part function        signoff "$SIGNOFF" run -j "$THREADS" signoff/tnr.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 part place           build   "$MAKE" --no-print-directory place
 part equiv           check   "$MAKE" --no-print-directory equiv
 part early           signoff "$SIGNOFF" run -j "$THREADS" signoff/tnr.toml --early "$PLACED_DEF" --out build/signoff/early
