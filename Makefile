@@ -34,14 +34,20 @@ export TECH_LEF       := $(KIT)/lef/asap7_tech_1x_201209.lef
 export CELL_LEFS      := $(foreach tag,$(VT_TAGS),$(KIT)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
 export MACRO_LEFS     := $(KIT)/lef/fakeram7_128x64.lef $(KIT)/lef/fakeram7_64x256.lef
 export MACRO_LIBS     := $(KIT_LIBS)/fakeram7_128x64.lib $(KIT_LIBS)/fakeram7_64x256.lib
-export CELL_LIBS_SLOW := $(foreach vt,$(VTS),\
-                           $(KIT_LIBS)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
-                           $(KIT_LIBS)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
-                           $(KIT_LIBS)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
-                           $(KIT_LIBS)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
-                           $(KIT_LIBS)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+kit_libs = $(foreach vt,$(VTS),\
+               $(KIT_LIBS)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+               $(KIT_LIBS)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+               $(KIT_LIBS)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+               $(KIT_LIBS)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+               $(KIT_LIBS)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+export CELL_LIBS_SLOW    := $(call kit_libs,SS)
+export CELL_LIBS_TYPICAL := $(call kit_libs,TT)
+export CELL_LIBS_FAST    := $(call kit_libs,FF)
+export KIT_GDS        := $(foreach tag,$(VT_TAGS),$(KIT)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+export KIT_LAYERS     := $(KIT)/KLayout/asap7.lyt
 export KIT_TRACKS     := $(KIT)/openRoad/make_tracks.tcl
 export KIT_RC         := $(KIT)/setRC.tcl
+export KIT_RCX        := $(KIT)/rcx_patterns.rules
 export TAP_CELL       := TAPCELL_ASAP7_75t_R
 
 # Weak cells, latches and flops that have no scan twin
@@ -92,7 +98,7 @@ $(BUILD)/synth.v: $(BUILD)/synth.sum
 # Layout stages, each from the database of the one before
 # ------------------------------------------------------------------------------
 
-STAGES := floorplan pdn taps scan_swap global_place scan_stitch detail_place
+STAGES := floorplan pdn taps scan_swap global_place scan_stitch detail_place cts route
 
 $(BUILD)/floorplan.sum:    $(BUILD)/synth.v         flow/floorplan.tcl    $(FLOW_COMMON) FORCE ; $(write_sum)
 $(BUILD)/pdn.sum:          $(BUILD)/floorplan.odb   flow/pdn.tcl          $(FLOW_COMMON) FORCE ; $(write_sum)
@@ -101,18 +107,59 @@ $(BUILD)/scan_swap.sum:    $(BUILD)/taps.odb        flow/scan_swap.tcl    $(FLOW
 $(BUILD)/global_place.sum: $(BUILD)/scan_swap.odb   flow/global_place.tcl $(FLOW_COMMON) FORCE ; $(write_sum)
 $(BUILD)/scan_stitch.sum:  $(BUILD)/global_place.odb flow/scan_stitch.tcl $(FLOW_COMMON) FORCE ; $(write_sum)
 $(BUILD)/detail_place.sum: $(BUILD)/scan_stitch.odb flow/detail_place.tcl $(FLOW_COMMON) FORCE ; $(write_sum)
+$(BUILD)/cts.sum:          $(BUILD)/detail_place.odb flow/cts.tcl        $(FLOW_COMMON) FORCE ; $(write_sum)
+$(BUILD)/route.sum:        $(BUILD)/cts.odb          flow/route.tcl      $(FLOW_COMMON) FORCE ; $(write_sum)
+$(BUILD)/final.sum:        $(BUILD)/route.odb        flow/eco.tcl        $(FLOW_COMMON) FORCE ; $(write_sum)
+
+define run_stage
+	@echo "stage $(1)"
+	@/usr/bin/time -f "stage $(1) %e s" $(PNR_RUN) -log $(BUILD)/$(1).log flow/$(1).tcl > /dev/null 2> $(BUILD)/$(1).time \
+	    || (tail -20 $(BUILD)/$(1).log; false)
+	@cat $(BUILD)/$(1).time
+endef
 
 $(foreach stage,$(STAGES),$(BUILD)/$(stage).odb): $(BUILD)/%.odb: $(BUILD)/%.sum
-	@echo "stage $*"
-	@/usr/bin/time -f "stage $* %e s" $(PNR_RUN) -log $(BUILD)/$*.log flow/$*.tcl > /dev/null 2> $(BUILD)/$*.time \
-	    || (tail -20 $(BUILD)/$*.log; false)
-	@cat $(BUILD)/$*.time
+	$(call run_stage,$*)
+
+# The ECO stage writes the final database, or passes the routed one on where nothing is left to repair.
+$(BUILD)/final.odb: $(BUILD)/final.sum
+	$(call run_stage,eco)
+
+# ------------------------------------------------------------------------------
+# GDS and views
+# ------------------------------------------------------------------------------
+
+# The GDS merge needs a Python with the klayout module.
+PYTHON_EXE   ?= python3
+VIEW_CORNERS := SS TT FF
+VIEWS        := $(BUILD)/views/tnr.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/tnr_$(corner).lib)
+
+$(BUILD)/tnr.gds: $(BUILD)/final.odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $(BUILD)/final.def $@ > $(BUILD)/gds.log 2>&1 || (cat $(BUILD)/gds.log; false)
+	@grep '^gds:' $(BUILD)/gds.log
+
+$(BUILD)/views/tnr.lef: $(BUILD)/final.odb flow/views.tcl
+	@echo "views"
+	@$(PNR_RUN) -log $(BUILD)/views.log flow/views.tcl > /dev/null 2>&1 || (tail -20 $(BUILD)/views.log; false)
+
+$(BUILD)/views/tnr_%.lib: $(BUILD)/views/tnr.lef
+	@echo "timing model $*"
+	@VIEW_CORNER=$* $(PNR_RUN) -log $(BUILD)/views_$*.log flow/views.tcl > /dev/null 2>&1 \
+	    || (tail -20 $(BUILD)/views_$*.log; false)
+
+gds:   $(BUILD)/tnr.gds
+views: $(VIEWS)
+
+.PHONY: gds views
 
 floorplan: $(BUILD)/floorplan.odb
 pdn:       $(BUILD)/pdn.odb
 place:     $(BUILD)/detail_place.odb
+cts:       $(BUILD)/cts.odb
+route:     $(BUILD)/route.odb
+eco:       $(BUILD)/final.odb
 
-.PHONY: synth floorplan pdn place
+.PHONY: synth floorplan pdn place cts route eco
 
 # ------------------------------------------------------------------------------
 # Picture and sign-off's early check
@@ -123,10 +170,15 @@ picture: doc/tnr_placed.png
 doc/tnr_placed.png: $(BUILD)/detail_place.odb scripts/picture.tcl
 	LAYOUT_DEF=$(BUILD)/detail_place.def PICTURE=$@ $(OPENROAD_RUN) scripts/picture.tcl > $(BUILD)/picture.log 2>&1
 
+picture-routed: doc/tnr_routed.png
+
+doc/tnr_routed.png: $(BUILD)/final.odb scripts/picture.tcl
+	LAYOUT_DEF=$(BUILD)/final.def PICTURE=$@ $(OPENROAD_RUN) scripts/picture.tcl > $(BUILD)/picture_routed.log 2>&1
+
 early: $(BUILD)/detail_place.odb
 	$(SIGNOFF) run signoff/tnr.toml --early $(BUILD)/detail_place.def
 
-.PHONY: picture early
+.PHONY: picture picture-routed early
 
 # ------------------------------------------------------------------------------
 # The project's own checks
@@ -160,7 +212,38 @@ check-slvt:
 
 checks: check-floorplan check-fanout check-stages check-slvt
 
-.PHONY: equiv check-floorplan check-fanout check-stages check-slvt checks
+# Clock insertion, skew and the port registers' spread at SS and FF, clock pin slew at TT, on the final layout
+ROUTED_DEF    ?= $(BUILD)/final.def
+CLOCK_CORNERS := SS FF TT
+
+check-clock:
+	@status=0; for corner in $(CLOCK_CORNERS); do \
+	    ROUTED_DEF=$(ROUTED_DEF) SPEF=$(BUILD)/views/tnr_$$corner.spef CLOCK_CORNER=$$corner \
+	        $(OPENROAD_RUN) scripts/check_clock.tcl > $(BUILD)/check_clock_$$corner.log 2>&1 || status=1; \
+	    grep -E '^(ok|FAIL) |^clk at|clock check|Error' $(BUILD)/check_clock_$$corner.log; \
+	done; exit $$status
+
+.PHONY: equiv check-floorplan check-fanout check-stages check-slvt checks check-clock
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# Every stage to the GDS and the views, then sign-off and the project's own checks on the final layout. Each part
+# runs whatever the others gave, and the target fails where any part failed. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv.
+signoff: $(BUILD)/tnr.gds $(VIEWS)
+	@status=0; \
+	$(SIGNOFF) run -j $(THREADS) signoff/tnr.toml -D build=$(BUILD) --out $(BUILD)/signoff $(SIGNOFF_ARGS) \
+	    > $(BUILD)/signoff.log 2>&1 || status=1; \
+	grep -E '^\s+fail|^figures|^SIGNOFF' $(BUILD)/signoff.log; \
+	for check in check-floorplan check-fanout check-stages check-slvt check-clock; do \
+	    echo "== $$check"; \
+	    $(MAKE) --no-print-directory $$check PLACED_DEF=$(ROUTED_DEF) || { echo "$$check FAILED"; status=1; }; \
+	done; \
+	exit $$status
+
+.PHONY: signoff
 
 # ------------------------------------------------------------------------------
 # Each check seen to fail on a bad input
@@ -205,7 +288,22 @@ test-checks: $(BUILD)/detail_place.odb
 	    echo "$$name: $$check fails as expected"; \
 	done
 
-.PHONY: test-checks
+# The clock check reads the final layout and its parasitics, so its case runs apart from the placed ones.
+test-clock-check: $(VIEWS)
+	@mkdir -p $(BUILD)/cases
+	@GOOD_DEF=$(ROUTED_DEF) BAD_DEF=$(BUILD)/cases/flow_late_port_clock.def \
+	    $(OPENROAD_RUN) tests/cases/flow_late_port_clock.tcl > $(BUILD)/cases/flow_late_port_clock.log 2>&1 \
+	    || { echo "flow_late_port_clock: no bad input"; exit 1; }
+	@if $(MAKE) --no-print-directory check-clock ROUTED_DEF=$(BUILD)/cases/flow_late_port_clock.def CLOCK_CORNERS=SS \
+	        > $(BUILD)/cases/flow_late_port_clock.out 2>&1; then \
+	    echo "flow_late_port_clock: check-clock passed a bad input"; exit 1; \
+	fi
+	@grep -q -E 'FAIL +SS port registers' $(BUILD)/cases/flow_late_port_clock.out \
+	    || { echo "flow_late_port_clock: check-clock failed otherwise"; exit 1; }
+	@grep -E '^FAIL' $(BUILD)/cases/flow_late_port_clock.out
+	@echo "flow_late_port_clock: check-clock fails as expected"
+
+.PHONY: test-checks test-clock-check
 
 # ------------------------------------------------------------------------------
 # Continuous integration

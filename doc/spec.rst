@@ -551,11 +551,11 @@ layout (extracted, one corner a session) are given in the table below.
 ================================  ===========  ============  ============
 Item                              Target       SS            FF
 ================================  ===========  ============  ============
-Insertion, ``clk`` registers      <= 350 ps    175 to 195    105 to 119
-Skew, ``clk`` registers           <= 80 ps     19.7          13.6
-Port registers from the mean      <= 30 ps     9.1           7.7
+Insertion, ``clk`` registers      <= 350 ps    179 to 201    105 to 124
+Skew, ``clk`` registers           <= 80 ps     21.8          18.9
+Port registers from the mean      <= 30 ps     8.8           6.9
 ================================  ===========  ============  ============
 
-The slew at the register clock pins is at most 60 ps at TT, and was 27.9 ps.
+The slew at the register clock pins is at most 60 ps at TT, and was 32.5 ps.
 The insertion and skew count the register clock pins only, without the clock
 gates and SRAMs, whose clock pins are sinks of the same tree.

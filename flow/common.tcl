@@ -13,6 +13,7 @@ set start_utilization 0.53
 set aspect_ratio      1.5
 set core_margin       2.16
 set macro_halo        2.16
+set macro_gap         2.16
 set macro_grid        {0.432 2.16}
 set row_min_width     5.4
 set south_strip       10.8
@@ -43,23 +44,58 @@ set slvt_cells        *_ASAP7_75t_SL
 set slvt_margin       20
 
 # ------------------------------------------------------------------------------
+# Clock tree and repair
+# ------------------------------------------------------------------------------
+
+set sram_clock_pin    clk
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers     {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_max_skew    40
+set setup_margin      10
+
+# Sign-off times each corner in a session of its own and read the input port paths up to 7 ps worse than the
+# repair's two-corner view, so hold is repaired to 12 ps.
+set hold_margin       12
+set eco_rounds        3
+
+# ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
 
 set signal_layers     M2-M7
 set clock_layers      M4-M7
+set bottom_layer      M2
+set top_layer         M7
+set filler_cells      {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# ------------------------------------------------------------------------------
+# Corners
+# ------------------------------------------------------------------------------
+
+set corner_libs       {slow CELL_LIBS_SLOW typical CELL_LIBS_TYPICAL fast CELL_LIBS_FAST}
+set timing_corners    {slow fast}
+set view_corners      {SS slow TT typical FF fast}
 
 # ------------------------------------------------------------------------------
 # Stage databases
 # ------------------------------------------------------------------------------
 
-# Standard cells first: the first Liberty file sets the units, and the SRAM views are in ns and pF.
-proc read_timing_views {} {
-    foreach lib [concat $::env(CELL_LIBS_SLOW) $::env(MACRO_LIBS)] { read_liberty $lib }
+# Standard cells first: the first Liberty file sets the units, and the SRAM views are in ns and pF. Up to detailed
+# placement only SS is read; from the clock tree on, slow and fast are timed together, the SRAMs' one view in both.
+proc read_timing_views {{corners {}}} {
+    if {$corners eq ""} {
+        foreach lib [concat $::env(CELL_LIBS_SLOW) $::env(MACRO_LIBS)] { read_liberty $lib }
+        return
+    }
+    define_corners {*}$corners
+    foreach corner $corners {
+        set cell_libs $::env([dict get $::corner_libs $corner])
+        foreach lib [concat $cell_libs $::env(MACRO_LIBS)] { read_liberty -corner $corner $lib }
+    }
 }
 
-proc open_stage {name {constrained 1}} {
-    read_timing_views
+proc open_stage {name {constrained 1} {corners {}}} {
+    read_timing_views $corners
     read_db $::build/$name.odb
     if {$constrained} { read_constraints }
     source $::env(KIT_RC)
@@ -76,10 +112,12 @@ proc save_stage {name} {
 # ------------------------------------------------------------------------------
 
 # The timer only warns where an SDC query matches nothing, and the command is then dropped, so any warning while
-# the constraints are read stops the stage.
+# the constraints are read stops the stage. The FF views give four XOR and XNOR cells an extra arc that the SS view
+# lacks (STA-1122); the timer drops it when the graph is built, which happens here, so that warning is let through.
 proc read_constraints {} {
     tee -variable messages [list read_sdc $::env(FLOW_SDC)]
     set warnings [lsearch -all -inline [split $messages \n] {*WARNING*}]
+    set warnings [lsearch -all -inline -not $warnings {*STA-1122*}]
     if {[llength $warnings] > 0} {
         error "constraints: [llength $warnings] warnings while reading $::env(FLOW_SDC), such as a query that matches nothing"
     }
@@ -161,4 +199,52 @@ proc check_supply_pins {} {
     if {[llength $open] > 0} {
         error "supply: [llength $open] supply pins are unconnected"
     }
+}
+
+# ------------------------------------------------------------------------------
+# Threshold budget
+# ------------------------------------------------------------------------------
+
+# Setup repair turns most cells it sizes into SLVT, which is limited to a quarter of the cells. Each SLVT cell with
+# slack to spare goes back to its LVT twin, most slack first, and stays there if its paths keep the margin.
+proc worst_output_slack {cell} {
+    set slack 1e9
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+        set slack [expr {min($slack, [get_property $pin slack_max])}]
+    }
+    return $slack
+}
+
+proc return_spare_slvt {} {
+    set candidates {}
+    foreach cell [get_cells *] {
+        set master [get_property $cell ref_name]
+        if {![string match $::slvt_cells $master]} continue
+        set slack [worst_output_slack $cell]
+        if {$slack > $::slvt_margin} { lappend candidates [list $slack $cell $master] }
+    }
+    set restored 0
+    foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+        lassign $candidate slack cell master
+        replace_cell $cell [lindex [get_lib_cells */[regsub {_SL$} $master _L]] 0]
+        if {[worst_output_slack $cell] < $::slvt_margin} {
+            replace_cell $cell [lindex [get_lib_cells */$master] 0]
+        } else {
+            incr restored
+        }
+    }
+    puts "threshold budget: $restored of [llength $candidates] SLVT cells back to LVT"
+}
+
+# ------------------------------------------------------------------------------
+# Hold with the scan paths
+# ------------------------------------------------------------------------------
+
+# The functional constraints hold scan_en low, and the timer then drops the hold checks at the scan inputs of the
+# flops, which sign-off still makes. Hold is therefore repaired once more with scan_en free, which also covers the
+# shift mode, since its clocks differ from the functional ones only in period.
+proc repair_scan_hold {} {
+    unset_case_analysis [get_ports scan_en]
+    repair_timing -hold -hold_margin $::hold_margin
+    set_case_analysis 0 [get_ports scan_en]
 }

@@ -26,34 +26,7 @@ repair_timing -setup
 # Threshold budget
 # ------------------------------------------------------------------------------
 
-# Setup repair turns most cells it sizes into SLVT, which is limited to a quarter of the cells. Each SLVT cell with
-# slack to spare goes back to its LVT twin, most slack first, and stays there if its paths keep the margin.
-proc worst_output_slack {cell} {
-    set slack 1e9
-    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
-        set slack [expr {min($slack, [get_property $pin slack_max])}]
-    }
-    return $slack
-}
-
-set candidates {}
-foreach cell [get_cells *] {
-    set master [get_property $cell ref_name]
-    if {![string match $slvt_cells $master]} continue
-    set slack [worst_output_slack $cell]
-    if {$slack > $slvt_margin} { lappend candidates [list $slack $cell $master] }
-}
-set restored 0
-foreach candidate [lsort -real -decreasing -index 0 $candidates] {
-    lassign $candidate slack cell master
-    replace_cell $cell [get_lib_cells */[regsub {_SL$} $master _L]]
-    if {[worst_output_slack $cell] < $slvt_margin} {
-        replace_cell $cell [get_lib_cells */$master]
-    } else {
-        incr restored
-    }
-}
-puts "threshold budget: $restored of [llength $candidates] SLVT cells back to LVT"
+return_spare_slvt
 
 set_dont_use $slvt_cells
 repair_timing -setup

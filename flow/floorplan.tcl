@@ -79,11 +79,13 @@ set input_buffers  [macros_named *u_input*]
 set window_rams    [macros_named *u_window*]
 set history_banks  [macros_named *u_history*]
 
+# Stacked macros stand a gap apart: abutted, the lowest pin of the upper one can't be reached on M4 beside the
+# lower one's obstruction.
 # Input buffers: stacked against the north-west corner, pins facing east
-set y $core_height
+set y [expr {$core_height + $macro_gap}]
 foreach inst $input_buffers {
     lassign [macro_size $inst] width height
-    set y [expr {$y - $height}]
+    set y [expr {$y - $macro_gap - $height}]
     put_macro $inst 0 $y MY
 }
 set input_stack_bottom $y
@@ -100,12 +102,12 @@ set west_column [expr {$east_column - $history_channel - $bank_width}]
 set east_count  [expr {([llength $history_banks] + 1) / 2}]
 foreach inst $history_banks index [lsearch -all $history_banks *] {
     if {$index < $east_count} {
-        put_macro $inst $east_column [expr {$south_strip + $index * $bank_height}] R0
+        put_macro $inst $east_column [expr {$south_strip + $index * ($bank_height + $macro_gap)}] R0
     } else {
-        put_macro $inst $west_column [expr {$south_strip + ($index - $east_count) * $bank_height}] MY
+        put_macro $inst $west_column [expr {$south_strip + ($index - $east_count) * ($bank_height + $macro_gap)}] MY
     }
 }
-set history_top [expr {$south_strip + $east_count * $bank_height}]
+set history_top [expr {$south_strip + $east_count * ($bank_height + $macro_gap) - $macro_gap}]
 
 foreach inst $macros { $inst setPlacementStatus FIRM }
 check_macros

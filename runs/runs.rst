@@ -7,8 +7,10 @@ Astilbe-TNR Run Log
 
 Every run that decided something is listed below, failed ones too. Timing is
 at SS in ``func`` with 5% derates and 27 ps of uncertainty, and with ideal
-clocks before the clock tree. A dash marks a figure that the run's stage does
-not give.
+clocks before the clock tree. From r02 on, hold is the worst over SS and FF
+(over every corner and mode at sign-off), and setup and hold come from
+sign-off where it ran. Cell area is sign-off's, without taps and filler. A
+dash marks a figure that the run's stage does not give.
 
 .. list-table::
    :header-rows: 1
@@ -32,6 +34,51 @@ not give.
      - -
      - -
      - 4,639 (23,702 cells synthesized, 28,061 placed)
+   * - r02
+     - 0567bac
+     - routing
+     - +24.4
+     - 0
+     - -6.3
+     - none
+     - 9, then 0
+     - 4,911 (after the clock tree, with taps)
+   * - r03
+     - 0567bac
+     - ECO, sign-off slack
+     - +37.4
+     - 0
+     - -6.6
+     - none
+     - 0 (router)
+     - -
+   * - r04
+     - before 10979e6
+     - sign-off
+     - +37.2
+     - 0
+     - +7.1
+     - none
+     - 1
+     - 5,302
+   * - r05
+     - 10979e6
+     - sign-off
+     - +67.4
+     - 0
+     - -1.5
+     - none
+     - 0
+     - 5,256
+   * - r06
+     - 10979e6
+     - sign-off
+     - +68.0
+     - 0
+     - +4.8
+     - none
+     - 0
+     - 5,346
 
 2 Records
 =========
@@ -39,3 +86,8 @@ not give.
 .. toctree::
 
    r01_first_placement
+   r02_clock_tree_and_route
+   r03_scan_hold_and_extraction
+   r04_first_signoff
+   r05_port_hold_margin
+   r06_signoff

@@ -20,6 +20,9 @@ def main(path):
             elif line.startswith("END COMPONENTS"):
                 break
             elif in_components:
+                # Filler and taps hold no logic and are left out of the count.
+                if re.match(r"\s*-\s+\S+\s+(FILLER|TAPCELL|DECAP)", line):
+                    continue
                 found = re.match(r"\s*-\s+\S+\s+\S+_ASAP7_75t_(SL|L|R)\b", line)
                 if found:
                     counts[found.group(1)] += 1

@@ -6,4 +6,6 @@
 foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEFS) $::env(MACRO_LEFS)] { read_lef $lef }
 read_def $::env(LAYOUT_DEF)
 
-save_image -resolution 0.15 $::env(PICTURE)
+# About 600 pixels across the block, small enough for the README
+set resolution 0.3
+save_image -resolution $resolution $::env(PICTURE)

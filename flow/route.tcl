@@ -1,0 +1,50 @@
+# ==============================================================================
+# route.tcl    Global and detailed routing on M1 to M7, filler
+# ==============================================================================
+
+source flow/common.tcl
+set ::clock_tree_built 1
+open_stage cts 1 $timing_corners
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+
+file mkdir $build/reports
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+
+# Without -allow_congestion the router stops on overflow, and so does the stage.
+global_route -congestion_report_file $build/reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# ------------------------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------------------------
+
+# The kit's technology LEF has no antenna rules and its libraries no diode, so the check stands in for a repair.
+set antenna_faults [check_antennas]
+if {$antenna_faults > 0} { error "antenna: $antenna_faults violations after global route" }
+
+# ------------------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------------------
+
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc $build/reports/route_drc.rpt -verbose 1
+
+# ------------------------------------------------------------------------------
+# Filler
+# ------------------------------------------------------------------------------
+
+filler_placement $filler_cells
+global_connect
+check_supply_pins
+check_placement
+
+set antenna_faults [check_antennas]
+if {$antenna_faults > 0} { error "antenna: $antenna_faults violations after detailed route" }
+
+save_stage route
