@@ -105,12 +105,12 @@ The findings below were settled in the specification.
      - Clock insertion is tight for an LVT tree
      - medium
      - Tree on M5 and M6 wire settings with strong buffers, SLVT clock buffers within the 25% share
-     - clock script after the tree (not built yet)
+     - clock script after the tree and on the routed layout (insertion 200.8 ps at SS)
    * - L6
      - The history bank cluster draws about 6.9 W/mm2
      - medium
      - Denser grid over the macro clusters
-     - sign-off ir check (not run yet)
+     - sign-off ir check (1.75% on VDD)
 
 4 Second reading
 ================

@@ -28,22 +28,23 @@ sign-off uses for the block's static drop.
 ----------
 
 The block's power on the sign-off workload is 80.0 mW at TT, at the full
-``clk`` rate of 1.125 GHz. The static drop is bounded to 3% of the supply
-inside the block, from the M8 feed points down to the cell rails. The rest of
-the 5% chip budget, 2% of the supply, is left to the top's M8 and M9 grid and
+``clk`` rate of 1.125 GHz. The requirement bounds the static drop to 3% of the
+supply on each rail, and because the drops of the block and the top add, that
+3% is shared between them. The block takes its drop from the M8 feed points
+down to the cell rails, and the rest is left to the top's M8 and M9 grid and
 its bumps. The figures are given in the table below.
 
-====================  ==================  ==================
-Item                  Budget              Measured
-====================  ==================  ==================
-Power, TT                                 80.0 mW
-Drop on VDD, block    3% of the supply    1.75%
-Drop on VSS, block    3% of the supply    1.27%
-Drop, top grid        2% of the supply    not part of the block
-====================  ==================  ==================
+=========================  ===================  ==================
+Item                       Share                Measured
+=========================  ===================  ==================
+Power, TT                                       80.0 mW
+Drop on VDD, block         1.75% of the supply  1.75%
+Drop on VSS, block         1.27% of the supply  1.27%
+Drop on VDD, top grid      1.25% of the supply  not part of the block
+Drop on VSS, top grid      1.73% of the supply  not part of the block
+=========================  ===================  ==================
 
 The pitch of 21.6 um was chosen from this power. The block draws about 3.9
 W/mm2 on average, and the history banks draw more than the rest, so the grid
-over the macros is denser (section 10.4 of the specification). At 21.6 um the
-block's drop uses about 60% of its share, which leaves room for a busier
-workload. A top grid at a coarser pitch must be checked against the 3% again.
+over the macros is denser (section 10.4 of the specification). A top grid at a coarser pitch moves the feed points apart and must be checked
+against the 3% again.

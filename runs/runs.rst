@@ -83,11 +83,11 @@ dash marks a figure that the run's stage does not give.
 2 Records
 =========
 
-.. toctree::
+Each run that decided something has a record of its own:
 
-   r01_first_placement
-   r02_clock_tree_and_route
-   r03_scan_hold_and_extraction
-   r04_first_signoff
-   r05_port_hold_margin
-   r06_signoff
+- ``r01_first_placement.rst``
+- ``r02_clock_tree_and_route.rst``
+- ``r03_scan_hold_and_extraction.rst``
+- ``r04_first_signoff.rst``
+- ``r05_port_hold_margin.rst``
+- ``r06_signoff.rst``

@@ -7,52 +7,74 @@ by 7 offsets, and blends every pixel with the compensated history by a
 per-pixel Kalman gain, one 64-bit history word per cycle. It is one flat ASAP7
 hard macro with ten SRAMs, on a 1.125 GHz core clock and a 200 MHz APB clock.
 
-![Placed layout](doc/tnr_placed.png)
+![Routed layout](doc/tnr_routed.png)
 
-The block is **not signed off**. It is placed, not yet routed; the open items
-are listed below.
+The block is **signed off**: run r06 gave `SIGNOFF PASS` (28 checks passed,
+five not applicable) on the routed layout of the RTL of commit 10979e6, with
+the flow of commit a313df0, and the project's own checks passed on the same
+layout. The SRAMs have only a typical timing view and no layout in the kit, so
+every figure that rests on them is an estimate (section 5).
 
 ## Targets and results
 
-The figures below come from run r01 (RTL of commit 567cc47, flow of commit
-d0a08b0) and from the bench and sign-off runs named in the table.
+Every figure below comes from run r06 unless the source says otherwise.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Throughput | one block per 112 cycles | 112 cycles, every interval, across rows and frames | bench `test=workload`, FIGURE block_cycles |
-| Bit-exact output | against the model | 11 of 11 bench runs pass | `signoff --only bench` |
+| Throughput | one block per 112 cycles | 112, every interval, across rows and frames | bench `test=workload` (FIGURE block_cycles) |
+| Bit-exact output | against the model | 12 of 12 bench runs, RTL and both netlists | sign-off bench, gatesim |
 | Latency | constant, at most 20 cycles | 18 cycles, held by an assertion | `tnr_update` |
-| Core clock at SS, placed | 889 ps, 5% OCV, 27 ps uncertainty | worst slack +27.8 ps, TNS 0 (ideal clocks) | r01 |
-| Starting utilization | 53% | 53.0% (core 167.8 x 112.0 um) | r01 |
-| Outline | 1.5:1, wide side horizontal | 1.50 | r01 |
-| SLVT share | at most 25% of cells | 0% | r01 |
-| Cells | about 48,000 planned | 28,061 placed before the tree; plan corrected to about 32,000 | r01 |
-| Fanout in search and update | at most 24 sinks | 32 (14 registers over) | r01, being fixed |
-| Update stage balance | within 180 ps | 216 ps (s7) | r01, being fixed |
-| Insertion, skew | 350 ps, 80 ps at SS and FF | not built yet | |
-| IR drop | 3% per rail | not run yet | |
+| Setup, `clk` at SS | 889 ps, 5% OCV, 27 ps uncertainty | +68.0 ps worst slack, TNS 0 (estimate) | sign-off slack |
+| Hold at SS and FF, both modes | 10 ps uncertainty | +4.8 ps worst slack (estimate) | sign-off slack |
+| Clock insertion | at most 350 ps at SS and FF | 200.8 ps SS, 124.0 ps FF | `scripts/check_clock.tcl` |
+| Clock skew | at most 80 ps at SS and FF | 21.8 ps SS, 18.9 ps FF | `scripts/check_clock.tcl` |
+| Port registers from the mean | within 30 ps (sign-off: 44 ps) | 8.8 ps SS, 6.9 ps FF | `scripts/check_clock.tcl` |
+| Clock pin slew at TT | at most 60 ps | 32.5 ps | `scripts/check_clock.tcl` |
+| Fanout in search and update | at most 24 sinks | 23 | `scripts/check_fanout.tcl` |
+| Update stage balance | within 180 ps | 85 ps (slowest s15, 684.5 ps) | `scripts/check_stages.tcl` |
+| SLVT share | at most 25% of cells | 0% | `scripts/check_slvt.py` |
+| Starting utilization | 53% | 53.0% | `scripts/check_floorplan.tcl` |
+| Outline | 1.5:1, wide side horizontal | core 170.0 x 113.1 um, die 174.4 x 117.5 um | sign-off placement |
+| IR drop | at most 3% per rail | 1.75% VDD, 1.27% VSS at 80.0 mW (TT) | sign-off ir |
+| DRC, LVS, routing | clean | 0 markers, LVS pass, 0 router violations | sign-off decks and routing |
+| Scan | full scan, 16 chains | 15 `clk` chains of 507 to 508 flops and one `pclk` chain of 250 | `scripts/check_scan.tcl` |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | sign-off mutants |
+| Coverage | 90% of lines and branches | 100% and 100% | sign-off coverage |
+| Cells | planned about 48,000, corrected to about 32,000 | 26,767 synthesized, 32,950 placed | runs r01, r06 |
 
-## Closed and open
+## Status
 
-Closed: the specification and interface, the review table, the reference model
-and testbench, the full-size RTL with ten SRAMs, constraints by mode, the flow
-through detailed placement with its guards, equivalence of the placed netlist
-to the RTL, and the floorplan and scan check.
+RTL freeze: the RTL is frozen at commit 10979e6. From there on an RTL change
+needs a reason from a report, a review or a failing test.
 
-Open: see `signoff/pending` for each miss with its figure. The clock tree,
-routing, GDS, the full sign-off run and the hand-off views are not built yet.
+Closed: everything in the table above. Nothing is pending, so `signoff/pending`
+does not exist.
+
+Open and not checked:
+
+- The SRAMs are black boxes in the GDS, so DRC and LVS check only their pins
+  and the metal around them. Their timing is the kit's typical view with a 10%
+  derate at every corner.
+- The kit has no antenna rules and one set of extraction rules, so the three
+  SPEF files are the same.
+- The timing models leave out the crossing bounds, which are exceptions with
+  `-to`.
+- `AD_PER_COL` = 8 is rejected at elaboration (specification, section 5.2).
 
 ## Use
 
 The project needs the installed `signoff` command, which is its sign-off, and
-the tools listed in [tools/README.rst](tools/README.rst).
+the tools listed in [tools/README.rst](tools/README.rst). The test command is
+`make ci`.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench and mutants, the flow through detailed placement, equivalence, sign-off's early check and the floorplan and scan check |
+| `make ci` | sign-off's lock, design, bench, coverage and mutants, the flow through detailed placement, equivalence, sign-off's early check, and the floorplan and scan check |
 | `make place` | synthesis and layout through detailed placement in `build/tnr` |
-| `make checks` | the project's own fanout, stage, SLVT, floorplan and scan checks |
-| `make equiv` | equivalence of the placed netlist to the RTL |
+| `make signoff` | every stage to GDS and the hand-off views, then the full sign-off run and the project's own checks |
+| `make views` | LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC |
+| `make checks` | the project's fanout, stage, SLVT, floorplan and scan checks (`make check-clock` for the clock figures on the final layout) |
+| `make test-checks` | each of the project's checks seen to fail on a spoiled layout |
 
 The block is one flat level, so its timing is already flat.
 
@@ -60,12 +82,12 @@ The block is one flat level, so its timing is already flat.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, design review, verification plan |
+| `doc/` | specification, interface, integration notes, design review, verification plan |
 | `rtl/` | the RTL, one module per file, and the SRAM simulation models |
 | `tb/`, `model/`, `tests/cases/` | testbench, reference model, generated vectors and their generator |
 | `constraints/` | SDC by clock, interface and mode |
 | `flow/` | one layout script per stage |
 | `scripts/` | the project's own checks and the CI driver |
-| `signoff/` | sign-off configuration, the locked limits and the pending list |
-| `runs/` | the run table and a record of each run that decided something |
+| `signoff/` | sign-off configuration and the locked limits |
+| `runs/` | the run table, a record of each run that decided something, and sign-off's figures |
 | `tools/` | the tool layer: make include, synthesis and equivalence scripts |
