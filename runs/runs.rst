@@ -79,6 +79,15 @@ dash marks a figure that the run's stage does not give.
      - none
      - 0
      - 5,346
+   * - r07
+     - a313df0
+     - sign-off, clean checkout
+     - +68.0
+     - 0
+     - +4.8
+     - none
+     - 0
+     - 5,346
 
 2 Records
 =========
@@ -91,3 +100,4 @@ Each run that decided something has a record of its own:
 - ``r04_first_signoff.rst``
 - ``r05_port_hold_margin.rst``
 - ``r06_signoff.rst``
+- ``r07_clean_rebuild.rst``

@@ -12,7 +12,8 @@ hard macro with ten SRAMs, on a 1.125 GHz core clock and a 200 MHz APB clock.
 The block is **signed off**: run r06 gave `SIGNOFF PASS` (28 checks passed,
 five not applicable) on the routed layout of the RTL of commit 10979e6, with
 the flow of commit a313df0, and the project's own checks passed on the same
-layout. The SRAMs have only a typical timing view and no layout in the kit, so
+layout. Run r07 rebuilt the same layout byte for byte from a clean checkout
+of commit a313df0 and passed again. The SRAMs have only a typical timing view and no layout in the kit, so
 every figure that rests on them is an estimate (section 5).
 
 ## Targets and results
