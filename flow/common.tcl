@@ -202,6 +202,20 @@ proc check_supply_pins {} {
 }
 
 # ------------------------------------------------------------------------------
+# Detailed route and filler
+# ------------------------------------------------------------------------------
+
+# Shared by the routing stage and each ECO round
+proc route_and_fill {drc_report} {
+    detailed_route -bottom_routing_layer $::bottom_layer -top_routing_layer $::top_layer \
+        -output_drc $::build/reports/$drc_report -verbose 1
+    filler_placement $::filler_cells
+    global_connect
+    check_supply_pins
+    check_placement
+}
+
+# ------------------------------------------------------------------------------
 # Threshold budget
 # ------------------------------------------------------------------------------
 

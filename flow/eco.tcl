@@ -50,12 +50,6 @@ while {[count_violations]} {
     detailed_placement
     global_route -end_incremental
 
-    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-        -output_drc $build/reports/eco_drc.rpt -verbose 1
-
-    filler_placement $filler_cells
-    global_connect
-    check_supply_pins
-    check_placement
+    route_and_fill eco_drc.rpt
     save_stage final
 }

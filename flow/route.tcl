@@ -29,20 +29,10 @@ set antenna_faults [check_antennas]
 if {$antenna_faults > 0} { error "antenna: $antenna_faults violations after global route" }
 
 # ------------------------------------------------------------------------------
-# Detailed route
+# Detailed route and filler
 # ------------------------------------------------------------------------------
 
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-    -output_drc $build/reports/route_drc.rpt -verbose 1
-
-# ------------------------------------------------------------------------------
-# Filler
-# ------------------------------------------------------------------------------
-
-filler_placement $filler_cells
-global_connect
-check_supply_pins
-check_placement
+route_and_fill route_drc.rpt
 
 set antenna_faults [check_antennas]
 if {$antenna_faults > 0} { error "antenna: $antenna_faults violations after detailed route" }

@@ -24,8 +24,7 @@ pending_row() {
 part() {
     local name=$1 kind=$2
     shift 2
-    local start=$SECONDS status verdict row failed_before=$failed
-    failed=0
+    local start=$SECONDS status verdict row part_failed=0
     echo "=== $name: $*"
     "$@" 2>&1 | tee "$logs/$name.log"
     status=${PIPESTATUS[0]}
@@ -35,25 +34,25 @@ part() {
         verdict=$(grep -o -E '^SIGNOFF [A-Z]+' "$logs/$name.log" | tail -1)
         if [ "$status" -ne 0 ] || ! [[ "$verdict" =~ ^SIGNOFF\ (PASS|OPEN|PARTIAL)$ ]]; then
             verdict="${verdict:-no verdict} (exit $status)"
-            failed=1
+            part_failed=1
         fi
     elif [ "$status" -eq 0 ] && [ -n "$row" ]; then
         verdict="pass, but listed in $pending: remove the row"
-        failed=1
+        part_failed=1
     elif [ "$status" -eq 0 ]; then
         verdict=pass
     elif [ "$kind" = check ] && [ -n "$row" ]; then
         verdict="listed miss: $(sed -E 's/^[^[:space:]]+[[:space:]]+//' <<< "$row")"
     else
         verdict="FAIL (exit $status)"
-        failed=1
+        part_failed=1
     fi
-    if [ "$failed" -ne 0 ]; then
+    if [ "$part_failed" -ne 0 ]; then
+        failed=1
         failed_parts=$((failed_parts + 1))
     else
         passed_parts=$((passed_parts + 1))
     fi
-    [ "$failed_before" -ne 0 ] && failed=1
     summary+=("$(printf '%-16s %5d s   %s' "$name" $((SECONDS - start)) "$verdict")")
 }
 
