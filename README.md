@@ -18,29 +18,31 @@ every figure that rests on them is an estimate (section 5).
 
 ## Targets and results
 
-Every figure below comes from run r06 unless the source says otherwise.
+Every figure below names its run. Run r06 used the RTL of commit 10979e6 and
+the flow as committed in a313df0; r07 repeated it from a clean checkout of
+a313df0 with the same figures.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Throughput | one block per 112 cycles | 112, every interval, across rows and frames | bench `test=workload` (FIGURE block_cycles) |
-| Bit-exact output | against the model | 12 of 12 bench runs, RTL and both netlists | sign-off bench, gatesim |
-| Latency | constant, at most 20 cycles | 18 cycles, held by an assertion | `tnr_update` |
-| Setup, `clk` at SS | 889 ps, 5% OCV, 27 ps uncertainty | +68.0 ps worst slack, TNS 0 (estimate) | sign-off slack |
-| Hold at SS and FF, both modes | 10 ps uncertainty | +4.8 ps worst slack (estimate) | sign-off slack |
-| Clock insertion | at most 350 ps at SS and FF | 200.8 ps SS, 124.0 ps FF | `scripts/check_clock.tcl` |
-| Clock skew | at most 80 ps at SS and FF | 21.8 ps SS, 18.9 ps FF | `scripts/check_clock.tcl` |
-| Port registers from the mean | within 30 ps (sign-off: 44 ps) | 8.8 ps SS, 6.9 ps FF | `scripts/check_clock.tcl` |
-| Clock pin slew at TT | at most 60 ps | 32.5 ps | `scripts/check_clock.tcl` |
-| Fanout in search and update | at most 24 sinks | 23 | `scripts/check_fanout.tcl` |
-| Update stage balance | within 180 ps | 85 ps (slowest s15, 684.5 ps) | `scripts/check_stages.tcl` |
-| SLVT share | at most 25% of cells | 0% | `scripts/check_slvt.py` |
-| Starting utilization | 53% | 53.0% | `scripts/check_floorplan.tcl` |
-| Outline | 1.5:1, wide side horizontal | core 170.0 x 113.1 um, die 174.4 x 117.5 um | sign-off placement |
-| IR drop | at most 3% per rail | 1.75% VDD, 1.27% VSS at 80.0 mW (TT) | sign-off ir |
-| DRC, LVS, routing | clean | 0 markers, LVS pass, 0 router violations | sign-off decks and routing |
-| Scan | full scan, 16 chains | 15 `clk` chains of 507 to 508 flops and one `pclk` chain of 250 | `scripts/check_scan.tcl` |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | sign-off mutants |
-| Coverage | 90% of lines and branches | 100% and 100% | sign-off coverage |
+| Throughput | one block per 112 cycles | 112, every interval, across rows and frames | r06, bench `test=workload` (FIGURE block_cycles) |
+| Bit-exact output | against the model | 12 of 12 bench runs, RTL and both netlists | r06, sign-off bench and gatesim |
+| Latency | constant, at most 20 cycles | 18 cycles, held by an assertion | r06, assertion in `tnr_update` over every bench run |
+| Setup, `clk` at SS | 889 ps, 5% OCV, 27 ps uncertainty | +68.0 ps worst slack, TNS 0 (estimate) | r06, sign-off slack |
+| Hold at SS and FF, both modes | 10 ps uncertainty | +4.8 ps worst slack (estimate) | r06, sign-off slack |
+| Clock insertion | at most 350 ps at SS and FF | 200.8 ps SS, 124.0 ps FF | r06, `scripts/check_clock.tcl` |
+| Clock skew | at most 80 ps at SS and FF | 21.8 ps SS, 18.9 ps FF | r06, `scripts/check_clock.tcl` |
+| Port registers from the mean | within 30 ps (sign-off: 44 ps) | 8.8 ps SS, 6.9 ps FF | r06, `scripts/check_clock.tcl` |
+| Clock pin slew at TT | at most 60 ps | 32.5 ps | r06, `scripts/check_clock.tcl` |
+| Fanout in search and update | at most 24 sinks | 23 | r06, `scripts/check_fanout.tcl` |
+| Update stage balance | within 180 ps | 85 ps (slowest s15, 684.5 ps) | r06, `scripts/check_stages.tcl` |
+| SLVT share | at most 25% of cells | 0% | r06, `scripts/check_slvt.py` |
+| Starting utilization | 53% | 53.0% | r06, `scripts/check_floorplan.tcl` |
+| Outline | 1.5:1, wide side horizontal | core 170.0 x 113.1 um, die 174.4 x 117.5 um | r06, sign-off placement |
+| IR drop | at most 3% per rail | 1.75% VDD, 1.27% VSS at 80.0 mW (TT) | r06, sign-off ir |
+| DRC, LVS, routing | clean | 0 markers, LVS pass, 0 router violations | r06, sign-off decks and routing |
+| Scan | full scan, 16 chains | 15 `clk` chains of 507 to 508 flops and one `pclk` chain of 250 | r06, `scripts/check_scan.tcl` |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | r06, sign-off mutants |
+| Coverage | 90% of lines and branches | 100% and 100% | r06, sign-off coverage |
 | Cells | planned about 48,000, corrected to about 32,000 | 26,767 synthesized, 32,950 placed | runs r01, r06 |
 
 ## Status
