@@ -29,6 +29,16 @@ EQUIV_RUN     = SYNTH=$(SYNTH) PNR_RUN="$(PNR_RUN)" EQUIV=$(EQUIV) EQUIV_BUDGET=
                 SYNTH_STAGES=$(SYNTH_STAGES) bash tools/equiv.sh
 
 # ------------------------------------------------------------------------------
+# Simulation of netlists and the RTL
+# ------------------------------------------------------------------------------
+
+# Four states, from a file list and a top. The kit's cell models carry zero delays and timing checks only, so their
+# specify blocks are left out and a netlist runs in zero delay.
+SIM         := poppy
+SIM_SEED    := 1
+sim_run      = $(SIM) sim --threads $(THREADS) --seed $(SIM_SEED) -nospecify -f $(1) --top $(2)
+
+# ------------------------------------------------------------------------------
 # Open tools: pictures and the project's checks
 # ------------------------------------------------------------------------------
 
