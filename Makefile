@@ -226,6 +226,65 @@ check-clock:
 .PHONY: equiv check-floorplan check-fanout check-stages check-slvt checks check-clock
 
 # ------------------------------------------------------------------------------
+# Netlist simulations
+# ------------------------------------------------------------------------------
+
+NETLIST        ?= $(BUILD)/views/tnr.v
+SIM_DIR        ?= $(BUILD)/sim
+KIT_MODELS     := $(KIT)/verilog/stdcell
+MACRO_MODELS   := $(foreach macro,$(MACROS),$(filter %/$(macro).sv,$(RTL_FILES)))
+FOUR_STATE_RTL ?= $(RTL_FILES)
+SCAN_CLOCKS    := clk pclk
+
+# Every chain traced in the netlist, shifted with both clocks running
+scan-shift:
+	@rm -rf $(SIM_DIR)/scan_shift
+	@start=$$SECONDS; log=$(SIM_DIR)/scan_shift/sim.log; \
+	python3 scripts/scan_shift.py --netlist $(NETLIST) --models $(KIT_MODELS) --macros $(MACRO_MODELS) \
+	    --bench tb/tnr_scan_tb.sv --clocks $(SCAN_CLOCKS) --out $(SIM_DIR)/scan_shift || exit 1; \
+	status=0; $(call sim_run,$(SIM_DIR)/scan_shift/sources.f,tnr_scan_tb) > $$log 2>&1 || status=1; \
+	grep -E '^(mismatch|scan shift)' $$log || tail -5 $$log; \
+	grep -q '^scan shift: pass' $$log || status=1; \
+	echo "scan shift: exit $$status in $$((SECONDS - start)) s, log in $$log"; exit $$status
+
+# Control outputs from an unknown start through both resets, on the RTL and the netlist
+four-state:
+	@rm -rf $(SIM_DIR)/four_state
+	@start=$$SECONDS; \
+	python3 scripts/four_state.py --netlist $(NETLIST) --rtl $(FOUR_STATE_RTL) --models $(KIT_MODELS) \
+	    --macros $(MACRO_MODELS) --bench tb/tnr_xstate_tb.sv --out $(SIM_DIR)/four_state || exit 1; \
+	status=0; \
+	for run in rtl netlist; do \
+	    log=$(SIM_DIR)/four_state/$$run.log; \
+	    $(call sim_run,$(SIM_DIR)/four_state/$$run.f,tnr_xstate_tb) > $$log 2>&1 || status=1; \
+	    grep -E '^(unknown|FAIL|output| +[a-z_]+ +[0-9]|four-state)' $$log | sed "s/^/$$run  /"; \
+	    grep -q '^four-state: pass' $$log || { status=1; grep -q '^four-state:' $$log || tail -5 $$log; }; \
+	done; \
+	echo "four-state: exit $$status in $$((SECONDS - start)) s, logs in $(SIM_DIR)/four_state"; exit $$status
+
+# Case script, the check whose input it spoils, and the failure expected
+SIM_CASES := sim_cut_link:scan-shift:FAIL.chain \
+             sim_gate_off:scan-shift:mismatch.chain \
+             sim_lost_reset:four-state:netlist.+unknown.pready \
+             sim_held_valid:four-state:rtl.+unknown.out_valid
+
+test-sim-checks:
+	@mkdir -p $(SIM_DIR)/cases
+	@for entry in $(SIM_CASES); do \
+	    IFS=: read name check expected <<< "$$entry"; \
+	    folder=$(SIM_DIR)/cases/$$name; rm -rf $$folder; \
+	    inputs=$$(python3 tests/cases/$$name.py --netlist $(NETLIST) --rtl $(FOUR_STATE_RTL) --out $$folder) \
+	        || { echo "$$name: no bad input"; exit 1; }; \
+	    if eval $(MAKE) --no-print-directory $$check SIM_DIR=$$folder $$inputs > $$folder.out 2>&1; then \
+	        echo "$$name: $$check passed a bad input"; exit 1; \
+	    fi; \
+	    grep -q -E "$$expected" $$folder.out || { echo "$$name: $$check failed otherwise"; exit 1; }; \
+	    echo "$$name: $$check fails as expected ($$(grep -m 1 -o -E "$$expected.*" $$folder.out))"; \
+	done
+
+.PHONY: scan-shift four-state test-sim-checks
+
+# ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 
@@ -237,7 +296,7 @@ signoff: $(BUILD)/tnr.gds $(VIEWS)
 	$(SIGNOFF) run -j $(THREADS) signoff/tnr.toml -D build=$(BUILD) --out $(BUILD)/signoff $(SIGNOFF_ARGS) \
 	    > $(BUILD)/signoff.log 2>&1 || status=1; \
 	grep -E '^\s+fail|^figures|^SIGNOFF' $(BUILD)/signoff.log; \
-	for check in check-floorplan check-fanout check-stages check-slvt check-clock; do \
+	for check in check-floorplan check-fanout check-stages check-slvt check-clock scan-shift four-state; do \
 	    echo "== $$check"; \
 	    $(MAKE) --no-print-directory $$check PLACED_DEF=$(ROUTED_DEF) || { echo "$$check FAILED"; status=1; }; \
 	done; \
