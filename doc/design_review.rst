@@ -8,6 +8,10 @@ Astilbe-TNR Design Review
 The plan was reviewed against the requirements before design work, in passes
 that each looked for one kind of failure: ordinary operation, limits and mode
 changes, and the budgets. A second reading of the plan added the cases R1 to R6.
+The change to eight absolute-difference units a column and a 64-cycle slot was
+reviewed twice more: once on the plan (G1 to G5) and once on the changed
+specification by a reviewer who had only the requirements, the specification
+and the interface (C1 to C12), as section 5 records.
 Each row below gives the failing case, its severity, the fix now in the
 specification, and the bench run or flow step that covers it. Bench runs are
 named as in the verification plan.
@@ -34,8 +38,8 @@ The findings that changed the plan are listed in the table below.
    * - F2
      - One history word a cycle makes a column take 112 cycles, so the refill sets the slot and leaves no spare cycle
      - high
-     - Slot of 112 cycles, one beat in two cycles behind a one-beat skid, back-to-back bank writes (4.5)
-     - workload prints FIGURE block_cycles; assertion of 112 write cycles a column
+     - Superseded at eight units: each history beat carries a word of each of two consecutive columns, so a step of 56 beats completes one column and the slot is 64 cycles (3, 4.5)
+     - workload prints FIGURE block_cycles 64; bank-state assertions in the history unit
    * - F3
      - A registered in_ready cannot fall exactly after the 64th pixel
      - high
@@ -155,5 +159,116 @@ plan as it stood, and each is fixed in the specification and the RTL.
    * - R6
      - At 8 units a column the requirement calls for 64 cycles a block, which the refill cannot feed
      - medium
-     - The design uses 4 units, chosen by the first synthesis count, and 8 is rejected at elaboration (5.2)
-     - run record of the first synthesis
+     - Superseded: the first synthesis put 8 units nearest the planned size, and the two-column step order of section 4.5 feeds one block per 64 cycles (section 5 below)
+     - workload (FIGURE block_cycles 64), run record r08
+
+5 Change to eight units a column
+================================
+
+The first synthesis put eight absolute-difference units a column nearest the
+planned size, so the slot became 64 cycles and two history banks are written at
+once. The plan's review of that change found the cases G1 to G5. The changed
+specification was then reviewed again by a reviewer who worked concrete cases
+through it (C1 to C12). The cases and their settlement are listed in the table
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Two current-NIR banks serve three input buffers: with the next frame's first window 200 cycles late behind a sustained pixel source, a third block's bytes overwrite the first block's before it is searched
+     - high
+     - A block is received only while its input buffer and its current-NIR bank are free, and a bank is free from the cycle after its block's last search read (4.3)
+     - drain (first window held 200 cycles after the frame's first pixel), assertion in the search on a bank overwritten before its search
+   * - G2
+     - The 64th pixel is seen a cycle late, so in_ready drops for a cycle at every block boundary and a block takes 65 cycles
+     - high
+     - The next value of in_ready counts the pixel at the pin, and the update's buffer counts free for a pixel that transfers in the cycle of its last read (4.3)
+     - workload (in_ready never low in a sustained stream after start-up, FIGURE block_cycles 64), assertion on in_ready at a block boundary in the input unit
+   * - G3
+     - The search tail after the last window read does not fit the slot's spare cycles, so the winner comes a cycle late
+     - medium
+     - The search starts once its window is in, before the block's last pixel, and holds a read whose row is not yet in; the tail's stages are listed (5.2, 5.3, 4.7)
+     - workload and stalls, assertion in the sequencer that the winner is there when the update moves to a block
+   * - G4
+     - The plan's data formats kept the old history beat layout
+     - medium
+     - The beat order is given once, in the interface (section 2.4), and the model and the bench's fabric build it from there
+     - every run (model's history steps), workload
+   * - G5
+     - At T = 64 the update is never empty, so a frame change gives the older frame's last pixels the new noise model
+     - medium
+     - Two copies of the block parameters in the update, selected by a bit that each pixel carries (6.5)
+     - commit (back-to-back frames with c, both thresholds and the size changed, 13 pixels of the old frame in the stages at the change), assertions in the update
+   * - C1
+     - The input buffer's last read and the next block's first write could be read as meeting at one edge of the single-port macro
+     - medium
+     - The specification defines an access issued in cycle t as one that the macro takes at the edge ending t; the first write comes a cycle after the last read (4.1, 4.3)
+     - assertion on read and write in one cycle in the input unit, workload (exact 18-cycle distance from block k + 3's first pixel to block k's last word)
+   * - C2
+     - Two readings of the history bank number: within the frame or since reset
+     - high
+     - The bank is the block's sequence number since reset, modulo 5 (3, 4.5)
+     - commit and drain (frames whose block count is not a multiple of 5, back to back)
+   * - C3
+     - A receiving side that waits for the request to fall after its reset would hang the crossing
+     - medium
+     - A receiving side acknowledges a request that it finds high (8.3)
+     - resets (reset sweep across the commit and status transfers)
+   * - C4
+     - Software running frames back to back cannot tell which frame a commit reaches
+     - high
+     - STATUS.STARTED counts frames that have taken their snapshot, and the interface states when a commit applies (interface 4)
+     - commit
+   * - C5
+     - The exact cycles of the ready outputs were not given
+     - medium
+     - One rule for the next value of in_ready, and the registered behaviour of win_ready and hist_ready (4.3, 4.4, 4.5)
+     - workload, stalls, checks on every transfer in the bench
+   * - C6
+     - The current-NIR bank was freed at two different cycles in two sections
+     - medium
+     - One statement (4.3), referred to from 5.2
+     - drain, assertion in the search
+   * - C7
+     - The floorplan section was still sized for four units
+     - medium
+     - Section 10.1 redone from the synthesis at eight units
+     - floorplan check in CI (starting utilization 53%)
+   * - C8
+     - The tail figures of 4.7 and 5.3 disagreed
+     - low
+     - One set of figures, from the RTL (4.7, 5.3)
+     - assertion that the winner is there at the rotation
+   * - C9
+     - out_valid and in_ready rules had no exception for a core reset
+     - low
+     - Exception added (interface 2.2, 3.1)
+     - resets
+   * - C10
+     - A write of 0 to CTRL while BUSY had two outcomes
+     - low
+     - It completes without error; a write of 1 completes with pslverr (7.1)
+     - apbbusy
+   * - C11
+     - The status lag was given as "about 10 cycles"
+     - low
+     - An upper bound counted from the synchronizer stages, nine pclk and eight clk periods (interface 4)
+     - derivation only: no run times the lag
+   * - C12
+     - "The first block after a commit" read as applying to every commit
+     - low
+     - Applies to the first commit after a core reset (7.3)
+     - commit, resets
+   * - P1
+     - At power-up with both resets at their minimum lengths, the core leaves reset before the pclk side's flops are reset, and an arbitrary configuration request can reach it
+     - high
+     - At power-up rst_n is released no earlier than presetn (8.3, interface 5); found by the project's four-state simulation
+     - four-state simulation of the RTL and of the netlist
+

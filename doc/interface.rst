@@ -25,7 +25,7 @@ win_ready        out    1      clk         window beat accepted
 win_data         in     192    clk         24 search bytes of one window row
 hist_valid       in     1      clk         history beat valid
 hist_ready       out    1      clk         history beat accepted
-hist_data        in     128    clk         two history words, even column in 63:0
+hist_data        in     128    clk         two history words, order in section 2.4
 out_valid        out    1      clk         output word valid
 out_data         out    64     clk         updated history word
 psel             in     1      pclk        APB select
@@ -59,9 +59,11 @@ cycle of the transfer. Ready never depends combinationally on valid.
 2.2 Output
 ----------
 
-``out_valid`` is high for exactly 64 consecutive cycles per block, one word a
-cycle in raster order of the block's pixels. There is no back-pressure. The
-first word of a block follows its slot's start by a fixed number of cycles.
+A block's 64 words come in 64 consecutive cycles with ``out_valid`` high, one
+word a cycle in raster order of the block's pixels, unless a core reset cuts
+the block. Consecutive blocks may follow with no gap, so ``out_valid`` can stay
+high across blocks. There is no back-pressure. The first word of a block follows its slot's
+start by 18 cycles.
 
 2.3 APB
 -------
@@ -70,6 +72,27 @@ The APB slave follows the AMBA APB protocol with ``pready`` and ``pslverr``.
 Because the inputs are registered, every transfer takes one wait state: the
 setup cycle, one access cycle with ``pready`` low, and one with ``pready`` high.
 ``prdata`` and ``pslverr`` are valid in the cycle with ``pready`` high.
+
+2.4 History beats
+-----------------
+
+A frame of N = width x height blocks has N history block columns, numbered in
+block raster order (column g = width x by + bx). Each column holds 112 words,
+word w = 8r + c for row r = 0 to 13 (block row -3 to +10) and pixel column c = 0
+to 7. The fabric sends a frame as N + 1 steps of 56 beats, step j = 0 to N,
+beat m = 0 to 55, laid out as shown in the table below.
+
+=======  ===========================================  ===================================
+Bits     Contents of beat m of step j                 Step 0 / step N
+=======  ===========================================  ===================================
+63:0     word 56 + m of column j - 1                  ignored in step 0 (send 0)
+127:64   word m of column j                           ignored in step N (send 0)
+=======  ===========================================  ===================================
+
+Steps and beats are sent in order, so the frame's beats run j = 0, m = 0 to 55,
+then j = 1, and so on. A frame's last step never carries the next frame's
+column 0, which comes in the next frame's step 0. A row change needs no extra
+step, because the column numbering runs across rows.
 
 3 Ordering and conflicts
 ========================
@@ -80,10 +103,12 @@ of each is fixed.
 ==============================================  ===============================================================
 Case                                            Outcome
 ==============================================  ===============================================================
-Pixel offered with no input buffer free          Not accepted. ``in_ready`` is low from the cycle after a block's
-                                                 64th pixel until the cycle after the next rotation.
-Window beat offered after the block's 14th       Not accepted until the next rotation.
-History beat for a bank that is not yet free     Not accepted. ``hist_ready`` stays low until the bank is released.
+Pixel offered with no input buffer free          Not accepted. ``in_ready`` falls after a block's 64th pixel when
+                                                 the next block's input buffer or current-NIR bank is not free,
+                                                 or the block's window is not complete, and rises once they are.
+Window beat offered after the block's 14th       Not accepted until the block's 64th pixel is in and the next
+                                                 block's window buffer is free.
+History step whose bank is not yet free          Not accepted. ``hist_ready`` stays low until the bank is released.
 Refill against compensated read                  Never on one bank: a bank is written only when free, and freed only
                                                  after the last read of the last block that uses it.
 Configuration write while BUSY                   Completes with ``pslverr``. No register changes.
@@ -103,9 +128,12 @@ A fifth frame in flight                          Its first beat waits until the 
 ---------------
 
 ``in_ready`` is a register. Its next value counts the beat that ``in_valid`` and
-``in_ready`` transfer in the current cycle, so ``in_ready`` falls exactly after
-a block's 64th pixel and never inside a block. The other ready outputs are
-plain registers.
+``in_ready`` transfer in the current cycle, so ``in_ready`` never falls inside a
+block, a core reset aside. At a block boundary it stays high when the next block
+can be received at once, and otherwise falls after the block's 64th pixel
+(specification, section 4.3, gives the exact rule). A sustained source then
+transfers one pixel every cycle. The other ready outputs are plain registers,
+whose exact cycles section 4.4 and 4.5 of the specification give.
 
 4 Registers
 ===========
@@ -117,7 +145,7 @@ register is 32 bits wide. Bits not listed read 0 and ignore writes.
 Offset   Name         Access  Contents
 =======  ===========  ======  =========================================================
 0x000    CTRL         W       bit 0 COMMIT: write 1 to send the configuration to the core
-0x004    STATUS       R       bit 0 CONFIGURED, bit 1 BUSY, bit 2 IDLE, 31:16 FRAMES
+0x004    STATUS       R       bit 0 CONFIGURED, bit 1 BUSY, bit 2 IDLE, 15:8 STARTED, 31:16 FRAMES
 0x008    FRAME        RW      8:0 width in blocks, 24:16 height in blocks
 0x00C    NOISE_A      RW      11:0 a
 0x010    NOISE_BC     RW      7:0 b, 15:8 c
@@ -147,19 +175,31 @@ Field        Meaning
 CONFIGURED   the core has taken a commit since its last reset
 BUSY         a commit is in flight; configuration writes are refused
 IDLE         no block is in flight and no beat of a new block has been taken
+STARTED      count of frames that have taken their configuration snapshot at their first beat, modulo 256
 FRAMES       count of frames whose last word has been output, modulo 65,536
 ===========  =================================================================
 
-CONFIGURED, IDLE and FRAMES come from the core's last status snapshot, which
-lags the core by up to about 10 cycles of ``pclk``. After an APB reset they read
-0 until the next snapshot arrives.
+CONFIGURED, IDLE, STARTED and FRAMES come from the core's last status snapshot,
+which lags the core by at most nine periods of ``pclk`` and eight of ``clk``,
+about 11 ``pclk`` periods at the nominal clocks: a change that just misses a
+snapshot waits for the previous four-phase handshake to finish and for its own
+to reach ``pclk``, each synchronizer taking up to three edges. After an APB reset
+they read 0 until the next snapshot arrives.
+
+A commit applies to the first frame whose first beat on any port comes after the
+core took the commit. Software that runs frames back to back aims a commit at
+frame F + 1 by writing it once STARTED shows that frame F has started, and early
+enough to reach the core before frame F + 1's first beat. The fabric sends a
+frame's first history step up to three steps (about three slots) before the
+previous frame's last output word.
 
 5 Resets
 ========
 
 The reset behaviour and the minimum lengths are specified in the specification,
 section 8. In short, ``rst_n`` must be held low for at least 8 cycles of ``clk``
-and ``presetn`` for at least 4 cycles of ``pclk``, with both clocks running.
+and ``presetn`` for at least 4 cycles of ``pclk``, with both clocks running. At
+power-up both are asserted and ``rst_n`` is released no earlier than ``presetn``.
 Every handshake output (``in_ready``, ``win_ready``, ``hist_ready``,
 ``out_valid``, ``pready``, ``pslverr``) is low from the third clock edge after
 its domain's reset pin falls until the reset has been released, and the logic

@@ -26,16 +26,16 @@ The headline figures are given in the table below.
 =================================  ==========================================
 Item                               Value
 =================================  ==========================================
-Block slot                         112 cycles of ``clk``
-Pixel rate                         64 / 112 x 1.125 GHz = 643 Mpixel/s
-4K rate                            3840 x 2160 = 480 x 270 blocks, 77.5 frames/s
+Absolute-difference units          ``AD_PER_COL`` = 8 a column, 136 in total
+Block slot T                       max(448 / 8, 64) = 64 cycles of ``clk``
+Pixel rate                         64 / 64 x 1.125 GHz = 1.125 Gpixel/s
+4K rate                            3840 x 2160 = 480 x 270 blocks, 135 frames/s
 Update latency L                   18 cycles, equal for every pixel
-Absolute-difference units          ``AD_PER_COL`` = 4 a column, 68 in total
 SRAMs                              5 x 128x64 history, 3 x 128x64 input, 2 x 64x256 window
 =================================  ==========================================
 
-A 4K frame takes 129,600 slots, which is 12.9 ms at 1.125 GHz, so 60 frames/s
-(498 Mpixel/s) leaves 22% margin.
+A 4K frame takes 129,600 slots, which is 7.4 ms at 1.125 GHz, so 60 frames/s
+(498 Mpixel/s) uses 44% of the block's rate.
 
 2 Data formats
 ==============
@@ -52,21 +52,22 @@ pixel NIR       45:36      10-bit near infrared
 history R/G/B   35:0       as in a pixel
 history NIR     45:36      as in a pixel
 history P       57:46      12-bit error variance
-history flags   63:58      see section 7.4
+history flags   63:58      see section 6.4
 window byte m   8m+7:8m    NIR bits 9:2 of pixel x = 8bx - 8 + m, m = 0..23
-history beat    63:0       word of the even column
-history beat    127:64     word of the odd column
 ==============  =========  ================================================
 
-The top 8 bits of a NIR value (bits 9:2) are its search byte.
+The top 8 bits of a NIR value (bits 9:2) are its search byte. A history beat
+carries two history words of two consecutive columns in the order that the
+interface gives (Astilbe-TNR Interface, section 2.4).
 
 3 Frame and block order
 =======================
 
 A frame is ``width`` by ``height`` blocks, 1 to 480 by 1 to 270, and blocks
 are numbered in raster order. Every block after reset gets a sequence number k,
-counted over all frames, which selects its buffers: input buffer k mod 3,
-current-NIR bank and window buffer k mod 2, history bank k mod 5.
+counted over all frames, which selects its resources: input buffer k mod 3,
+current-NIR bank, window buffer and winner entry k mod 2, and history bank
+k mod 5.
 
 For each block the sources deliver, in their own order and at their own pace:
 
@@ -75,105 +76,169 @@ For each block the sources deliver, in their own order and at their own pace:
   covering x = 8bx - 8 to 8bx + 15 of the previous frame. The memory fabric
   replicates edge pixels for rows and columns outside the frame;
 - one history block column, rows -3 to +10 of the block row and x = 8bx to
-  8bx + 7, as 56 beats: row by row from row -3, two words a beat from the left.
-  The fabric replicates the top and bottom rows.
+  8bx + 7, 112 words numbered w = 8r + c for row r (0 to 13, from row -3) and
+  column c (0 to 7). The fabric replicates the top and bottom rows.
 
-History columns are sent for columns 0 to ``width`` - 1 of each block row, in
-order, so column k and block k correspond one to one.
+History columns are numbered like the blocks, g = width x by + bx, so column g
+and block g correspond one to one. The fabric sends a frame's columns as one
+stream of N + 1 steps of 56 beats, where N = width x height. Step j carries the
+second half (words 56 to 111) of column j - 1 and the first half (words 0 to 55)
+of column j, so the stream runs across row changes without a break. Step 0 has
+no second half to carry and step N no first half. A frame's last step never
+carries the next frame's first column, which starts with its own step 0, because
+the next frame may not have begun when the last step is due. The exact beat
+layout is given once, in Astilbe-TNR Interface, section 2.4.
 
 4 Block schedule
 ================
 
-4.1 Roles and the slot
-----------------------
+4.1 Slot and roles
+------------------
 
-Three blocks are in flight. In a slot block n is updated and output (update
-role), block n+1 is searched (search role) and block n+2 is received (receive
-role). A slot lasts at least 112 cycles. The slot counter starts at 0 when the
-roles rotate and stops counting at 112.
+The block works in slots of T = max(448 / ``AD_PER_COL``, 64) cycles, 64 at
+eight units. A slot counter starts at 0 when the update moves to a new block and
+counts up to T - 1, where it stays. In a sustained stream three blocks are in
+flight at once, as shown in the table below.
 
-============  ==========  ========================================================
-Role          Slot cycle  Work
-============  ==========  ========================================================
-search        0 to 111    one window row read and 4 x 17 absolute differences a cycle
-search        up to 123   column sums, per-column best and the 17-way pick
-update        16 to 79    one current pixel and one history word read a cycle
-update        34 to 97    64 output words, one a cycle (L = 18 after each read)
-receive       any         pixels and window beats accepted into the receive buffers
-============  ==========  ========================================================
+=========  ===============  ===================================================
+Block      Work             Cycles
+=========  ===============  ===================================================
+n          update           reads at slot cycles 0 to 63, output 18 to 81
+n + 1      search           ends before the slot ends, winner ready for slot 0
+n + 2      receive          64 pixels and 14 window beats, and the start of its
+                            search once its window is in
+=========  ===============  ===================================================
 
-The search of a block started at cycle 0 of slot s gives its winner by cycle 124
-after its start, which is before the update of that block reads at cycle 16 of
-slot s+1.
+The update of block n issues one current-pixel read and one history read a
+cycle at slot cycles 0 to 63, and loads ``out_data`` L = 18 cycles after each
+read, so a sustained stream keeps ``out_valid`` high across blocks.
 
-4.2 Rotation rule
------------------
+Throughout this specification an SRAM access is issued in cycle t when its
+enable, address and data stand at the macro's pins during cycle t, so that the
+macro takes it at the clock edge that ends cycle t. A beat transfers in cycle t
+when valid and ready are both high during cycle t.
 
-The roles rotate at the first cycle with the slot counter at 112 in which all of
-the following hold:
+4.2 Update rotation
+-------------------
 
-- the block that moves to the update role (the search role's block, if any) has
-  its own history column and, unless it is the last of its block row, the next
-  column complete in their banks;
-- the receive role's block is complete (64 pixels and 14 window beats), or it is
-  exempt.
+The update moves from block n to block n + 1 at the end of slot cycle T - 1, or
+later, in the first cycle in which:
 
-The receive block is exempt when its frame is newer than the frame of the block
-in the search role, or of the block in the update role if the search role is
-empty. An exempt block that is not complete stays in the receive role, and the
-search role is left empty for the next slot. If no block is in the search or
-update role, the roles rotate as soon as the receive block is complete.
+- block n + 1's search has delivered its winner; and
+- block n + 1's own history column is full and, unless block n + 1 is the last
+  of its block row, so is the next column.
 
-This gives three properties. A frame's last block is updated and output without
-waiting for the next frame's first pixel, so the pipeline drains after every
-frame. The first block of a frame never holds back the previous frame's last
-blocks, whose output the memory fabric may need before it can send the new
-frame's windows. Inside a frame the receive role holds the slot, so a short
-source stall costs only its own length.
+When no block is being updated, the update starts on block n + 1 as soon as
+both hold. Nothing on the input side holds the rotation, so the last block of a
+frame is updated and output without waiting for the next frame, and a late
+first block of a new frame never holds back the blocks of the older one.
 
-4.3 Triple buffer and input handshake
+4.3 Receive block and input handshake
 -------------------------------------
 
+One block at a time is the receive block. It takes pixels and window beats, and
+it stops being the receive block once it has all 64 pixels and all 14 window
+beats. The next block then becomes the receive block as soon as its resources
+are free:
+
+- input buffer k mod 3 is free for a pixel transferred in cycle t when block
+  k - 3's last update read is issued in cycle t or earlier. The pixel is
+  written in cycle t + 1, so the read and the write never meet on the buffer;
+- current-NIR bank and window buffer k mod 2 are free from the cycle after
+  block k - 2's last search read is issued.
+
+The block input accepts a pixel only for the receive block, while it has fewer
+than 64 pixels and its input buffer and current-NIR bank are free. The next
+value of ``in_ready`` is computed from registered state and from ``in_valid``
+at the pin, as follows.
+
+- While the receive block has fewer than 63 pixels counted, or 63 and no pixel
+  transfers in the current cycle, ``in_ready`` stays high, once it has risen for
+  the block.
+- When the block's 64th pixel transfers in the current cycle, or the block
+  already has all 64, and its 14 window beats had all transferred before the
+  current cycle, the next block becomes the receive block and ``in_ready``
+  is high in the next cycle exactly when the next block's input buffer and
+  current-NIR bank are free for a pixel transferred then.
+- Otherwise ``in_ready`` is low in the next cycle. It rises once the next
+  block is the receive block and its resources are free.
+
+``in_ready`` therefore falls only after a block's 64th pixel, never inside a
+block (a core reset aside). At T = 64 a sustained source transfers one pixel
+every cycle, and block k + 3's first pixel transfers in the cycle in which block
+k's last update read is issued and is written in the next cycle.
+
 The receive block's pixels are written into input buffer k mod 3 at addresses 0
-to 63 in raster order. The block input accepts a pixel only while the receive
-block has fewer than 64 pixels. ``in_ready`` falls in the cycle after a block's
-64th pixel is accepted, unless the roles rotate in the same cycle, and rises in
-the cycle after the rotation. The source may drop ``in_valid`` at any beat.
-Each pixel's search byte is also written into current-NIR bank k mod 2, a
-64-byte register array in the search unit.
+to 63, and each pixel's search byte into current-NIR bank k mod 2, a 64-byte
+register array in the search unit, in the cycle after the transfer.
 
 4.4 Window ping-pong
 --------------------
 
-The receive block's 14 window beats are written into window buffer k mod 2, rows
-0 to 13 at addresses 0 to 13. The window input accepts a beat only while the
-receive block has fewer than 14. The search role reads the other buffer.
+The receive block's 14 window beats are written into window buffer k mod 2,
+rows 0 to 13 at addresses 0 to 13, in the cycle after each transfer. The
+window input accepts a beat only for the receive block, while it has fewer than
+14 beats and its window buffer is free. Because ``win_ready`` is a plain
+register, it counts a beat in every cycle in which it is high: it falls after
+the cycle that could have carried the 14th beat, and rises again the cycle
+after the beat count shows that the 14th had not transferred. It never takes a
+15th beat.
 
 4.5 History banks
 -----------------
 
-Column k is written into history bank k mod 5, the word of row r (0 to 13) and
-column c (0 to 7) at address 8r + c. A bank is free, filling or full. The
-refill writes column k only when bank k mod 5 is free, one word a cycle, so a
-column takes 112 cycles. The history input accepts at most one beat every two
-cycles, behind a one-beat skid register, and the bank writes run back to back
-across column changes while the fabric is always valid.
+The column of block k, where k is the block's sequence number since reset
+(section 3), is written into history bank k mod 5, word w at address w, so the
+banks continue round robin across frames. Beat m of step j writes word 56 + m of column j - 1 into its bank and word m of column j
+into its bank in the same cycle, so the refill writes two different banks at
+once and completes one column every step. A bank is free, filling or full. It
+starts filling with the first word of its column and is full when word 111 has
+been written.
 
-A column is used by the blocks beside it in its block row. Column c is released
-after the last history read of block c+1 is issued, or after that of block c
-when c is the last column of its row. A refill never writes a bank that a later
-read still needs. With the read set of the block being updated at three banks
-and a refill lead of two columns, five banks give one bank of slack for gaps in
-the fabric's delivery. The refill can run up to four columns ahead of the update
-at a row's end.
+A step is accepted only when the bank of its column j, if the step has one, is
+free. The history input may hold ``hist_ready`` low for one cycle at a step
+boundary while the next step's bank is not yet known to be free, because its
+ready output is a register. Within a step it accepts one beat a cycle.
 
-4.6 Sequence across rows and frames
------------------------------------
+Column c is released after the last update read of block c + 1 is issued, or
+after that of block c when c is the last column of its block row. The read set
+of the block being updated is the banks of columns bx - 1, bx and bx + 1 that
+exist in its row. At T = 64 the three columns of the read set and the two
+columns being written take all five banks. During the update of block b the
+refill runs step b + 3, which completes column b + 2 and starts column b + 3
+in the bank that column b - 2 released at the end of block b - 1's reads. A
+refill never writes a bank that a later read still needs, and a late release
+stalls the refill and then the rotation, never a read.
 
-The sequencer counts the receive block and the history column against the size
-of their frame, so that row and frame changes cost no slot. The throughput is
-one block per 112 cycles across rows and frames when every source is always
-valid.
+4.6 Rows and frames
+-------------------
+
+The sequencer counts the receive block and the history steps against the size
+of their frame. A row change costs nothing: at a row's last block both of its
+columns are released, and the next row's first block releases none, so the
+refill runs one step further ahead over the change and then waits one step.
+
+A frame change costs at most one slot. The extra half-used steps N of the old
+frame and 0 of the new one delay the new frame's first block column by one step
+of 56 beats, which the refill then wins back at 8 cycles a slot. With every
+source always valid and frames sent back to back, the first output words of two
+consecutive blocks are exactly 64 cycles apart inside a frame and across row
+changes, and at most 128 cycles apart across a frame change, provided that
+each frame's configuration has reached the core before the frame's first beat
+(section 7.2). Frames of one block need two steps a block and run at one block
+per 112 cycles.
+
+4.7 Latency of the schedule
+---------------------------
+
+In a sustained stream the search of block n + 2 starts at slot cycle 48 of the
+slot in which n + 2 is received, in the cycle of the previous search's last
+read. It follows the block's rows as they arrive, and issues its last read at
+slot cycle 48 of the next slot. The search's tail (section 5.3) delivers the
+winner 9 cycles later, at slot cycle 57, and the sequencer registers that the
+next block is ready by slot cycle 59, ahead of the rotation at the end of slot
+cycle 63. An assertion in the sequencer holds that the winner is there whenever
+the update moves to a block.
 
 5 Motion search
 ===============
@@ -194,19 +259,47 @@ smallest dy, then to the smallest dx.
 5.2 Schedule
 ------------
 
-Column dx holds ``AD_PER_COL`` = 4 absolute-difference units. The search takes
-112 cycles, ordered by dy (-3 to 3), then row i (0 to 7), then half row h (0,
-1). In each cycle window row i + dy + 3 is read and broadcast to all columns,
-and unit k of column dx compares c(i, 4h + k) with w(i + dy + 3, 4h + k + dx + 8).
-Each column accumulates 16 cycles for one dy and keeps its best under the key
-(SAD, abs(dy), dy). After the last dy a pipelined tree picks the winner over the 17
-columns under the full key.
+Column dx holds ``AD_PER_COL`` = 8 absolute-difference units. The search takes
+56 cycles, ordered by dy (-3 to 3), then row i (0 to 7). In each cycle window
+row i + dy + 3 is read and broadcast to all columns, and unit k of column dx
+compares c(i, k) with w(i + dy + 3, k + dx + 8). Each column accumulates 8
+cycles for one dy and keeps its best under the key (SAD, abs(dy), dy). After
+the last dy a pipelined tree picks the winner over the 17 columns under the full
+key. The winner is written into winner entry k mod 2, from which the update
+takes it when it moves to the block.
 
-``AD_PER_COL`` takes only 4 in this design, and other values stop elaboration.
-At 8 the search would take 56 cycles and the requirement would call for a slot
-of 64 cycles, which the history refill at one word per cycle per column cannot
-reach without a different beat order. The first synthesis at 4 units is
-recorded in the run log, with the choice.
+The search of block k starts when its 14 window beats are in, the previous
+search has issued its last read, and the update of block k - 2 has started (so
+that winner entry k mod 2 is free). Its pixels may still be arriving: a read of
+block row i waits until that row's 8 search bytes are in, which can only happen
+in the first dy pass. A block's current-NIR bank and window buffer are freed
+as section 4.3 states.
+
+With ``AD_PER_COL`` = 4 the same schedule runs over half rows (two cycles a
+row, unit k comparing c(i, 4h + k) for half h), the search takes 112 cycles
+and T = 112. That build is only simulated. Values from 5 to 7 would split a row
+across cycles and are rejected at elaboration.
+
+5.3 Search tail
+---------------
+
+The stages after a block's last window read are listed in the table below. The
+cycle numbers count from the cycle in which the last read is issued.
+
+=====  ==========================================================
+Cycle  Stage
+=====  ==========================================================
+0      last window read issued
+1      window row out of the SRAM
+2      window row and current bytes registered in each column group
+3      absolute differences
+4      row sum of the eight differences
+5      accumulator
+6      column best
+7      pick over groups of three column keys (17 to 6)
+8      pick over groups of three (6 to 2)
+9      last pick, winner registered, ``srch_done``
+=====  ==========================================================
 
 6 Update arithmetic
 ===================
@@ -284,6 +377,15 @@ The update pipeline reads one current pixel and one history word each cycle for
 to the SRAMs, for every pixel. An assertion in ``tnr_update`` holds that
 distance. The stage list with each stage's SS estimate is in section 6.6.
 
+Blocks follow each other with no gap, so when block n + 1's first pixel is read
+up to 17 pixels of block n are still in the stages, and the two blocks may
+belong to different frames with different noise models and thresholds. The
+update therefore holds two copies of every block parameter that a stage after
+the read uses (a, b, c, ``d_thr`` and the block's REJECT decision). They are
+loaded alternately when the update moves to a block, and every pixel carries
+the bit that selects its block's copy through every stage. An assertion holds
+that two blocks in the stages at once use different copies.
+
 6.6 Stage list
 --------------
 
@@ -344,9 +446,10 @@ writes COMMIT. The commit copies the registers into a holding register and
 starts a four-phase request and acknowledge to the core. The core copies the
 holding register into its pending copy as soon as the request arrives and
 acknowledges at once. The status bit BUSY is set from the COMMIT write until the
-acknowledge has fallen again. A configuration or COMMIT write while BUSY is set
-completes at once with ``pslverr`` and leaves every register unchanged, so the
-bus is never held by the crossing.
+acknowledge has fallen again. A configuration write, or a write of 1 to COMMIT,
+while BUSY is set completes with ``pslverr`` after the usual wait state and leaves
+every register unchanged, so the bus is never held by the crossing. A write of
+0 to CTRL does nothing and completes without error, BUSY or not.
 
 7.2 Frame snapshot
 ------------------
@@ -354,7 +457,9 @@ bus is never held by the crossing.
 Each frame takes one snapshot of the pending copy, at its first accepted beat on
 any of the block input, the window input and the history input. The frame
 carries it through the input, refill, search and update, so one frame never runs
-with two configurations. A commit takes effect at the next frame whose first
+with two configurations. The update takes a block's noise model and thresholds
+from its frame's snapshot into one of its two copies (section 6.5), so the last
+pixels of one frame and the first of the next are each computed with their own. A commit takes effect at the next frame whose first
 beat comes after the core took the commit. A commit while the block is idle
 therefore applies to the next frame at once.
 
@@ -366,7 +471,7 @@ waits (its ready stays low) until the oldest frame's last word has been output.
 
 After a core reset the pending copy returns to its defaults and the status shows
 CONFIGURED clear. Until a commit has reached the core, every ready output stays
-low. The first block after a commit must be the first block of a frame, with its
+low. The first block after the first commit that follows a core reset must be the first block of a frame, with its
 window and history column 0 of block row 0.
 
 8 Clocks and resets
@@ -403,9 +508,16 @@ rst_n      8 cycles of ``clk``         synchronizer (2), handshake stage (1), ma
 presetn    4 cycles of ``pclk``        synchronizer (2), handshake stage (1), margin
 =========  ==========================  =====================================================
 
-Neither reset needs to cover the other domain, because each side of a crossing
-comes out of reset waiting for the other side's handshake signal to fall (section
-8.5).
+Once both domains have been reset, neither reset needs to cover the other
+domain. A sending side leaves reset with its request low and raises a new
+request only after it has seen the acknowledge low. A receiving side leaves
+reset with its acknowledge low and serves a request that it finds high, so no
+handshake can hang (section 8.5).
+
+At power-up both resets are asserted, and ``rst_n`` must not be released before
+``presetn``. The ``pclk`` side's flops hold arbitrary values until its own reset
+has reached them at the third ``pclk`` edge, and a configuration request among
+them would otherwise reach a core that had already left its shorter reset.
 
 8.4 A reset alone
 -----------------
@@ -416,7 +528,8 @@ Reset          Outcome
 rst_n alone    Every block in flight and every word not yet output is dropped. The pending
                copy returns to its defaults, CONFIGURED clears and the block accepts no
                input until a commit reaches the core. A commit whose request was still up
-               when the core left reset is taken then. Registers on APB are unchanged.
+               when the core left reset is acknowledged but not taken, so BUSY clears and
+               CONFIGURED stays clear until the next commit. Registers on APB are unchanged.
 presetn alone  The APB registers return to their reset values. The core keeps its pending
                copy and goes on. A commit in flight either reached the core before the
                reset or is lost; BUSY reads set until the core's acknowledge has fallen.
