@@ -365,6 +365,31 @@ test-clock-check: $(VIEWS)
 .PHONY: test-checks test-clock-check
 
 # ------------------------------------------------------------------------------
+# Bench at four units
+# ------------------------------------------------------------------------------
+
+BENCH_TOP    := $(call json_field,["bench"]["top"])
+BENCH_FILES  := $(call json_field,["bench"]["files"])
+BENCH_INC    := $(call json_field,["bench"]["inc"])
+CLK_PERIOD   := $(call json_field,["clocks"][0]["period_ns"])
+
+# The workload run with four absolute-difference units a column, where the slot is 112 cycles
+workload-4:
+	@mkdir -p $(SIM_DIR)/workload4
+	@log=$(SIM_DIR)/workload4/sim.log; \
+	{ echo "+define+TNR_AD_PER_COL=4"; printf '+incdir+%s\n' $(BENCH_INC); \
+	  printf '%s\n' $(wildcard $(KIT_MODELS)/asap7sc7p5t_*_RVT_*.v) $(RTL_FILES) $(BENCH_FILES); } \
+	    > $(SIM_DIR)/workload4/sources.f; \
+	status=0; $(call sim_run,$(SIM_DIR)/workload4/sources.f,$(BENCH_TOP)) +test=workload +ad_per_col=4 \
+	    +period_ns=$(CLK_PERIOD) > $$log 2>&1 || status=1; \
+	grep -E '^(FIGURE|workload:)' $$log || tail -5 $$log; \
+	grep -qx 'FIGURE block_cycles 112' $$log || status=1; \
+	[ "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1)" = "BENCH PASS" ] || status=1; \
+	echo "workload-4: exit $$status, log in $$log"; exit $$status
+
+.PHONY: workload-4
+
+# ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 

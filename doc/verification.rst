@@ -14,8 +14,11 @@ The block is verified at its ports by one self-checking testbench,
 specification and the interface document. Nothing inside ``dut`` is read.
 
 The reference model, ``model/tnr_model.py``, takes a frame as the block sees
-it: the configuration snapshot, 64 pixels and 14 window beats per block, and 56
-history beats per column. It runs the motion search with its tie rule, reads the
+it: the configuration snapshot, 64 pixels and 14 window beats per block, and the
+frame's history beats, N + 1 steps of 56. The beat order of the interface
+(section 2.4) is built and read back in one place, the model's two history step
+functions, which the generator uses for the stimulus and the model for its own
+reads. The model runs the motion search with its tie rule, reads the
 compensated history with x clamped into the frame, and applies the update
 arithmetic with every saturation, the flags and the rule for history with VALID
 clear. It also holds the register write rules (a of 0 stores 1, frame sizes
@@ -27,7 +30,10 @@ them through the fabric and the model, and writes the vectors read by
 history of a frame is the model's output of the frame before, and its windows
 are the search bytes of that output. The first frame of a sequence gets history
 with VALID clear (random other bits, or all zeros in the workload) and windows
-from the scene one time step earlier. The files of a run are listed below.
+from the scene one time step earlier. The wide run is the exception: its only
+frame gets an earlier picture of the scene as history, with VALID set and a
+random P, so that the full update arithmetic runs across 480 blocks. The files
+of a run are listed below.
 
 ==================  ======  =====================================================
 File                Width   Contents, one line each
@@ -36,29 +42,37 @@ RUN.frames.hex      32      16 words a frame: size, written and stored register
                             values, sequence number, commit flag; a zero record ends
 RUN.pix.hex         46      pixels in block order
 RUN.win.hex         192     window beats, 14 a block
-RUN.hist.hex        128     history beats, 56 a column
+RUN.hist.hex        128     history beats, N + 1 steps of 56 a frame
 RUN.out.hex         64      expected output words
 RUN.blocks.hex      32      expected winner of each block (for messages only)
 ==================  ======  =====================================================
 
-The vectors are rebuilt by ``python3 tests/cases/gen_cases.py``. They take
-about 3.1 MB in all, half of it for the search run.
+The vectors are rebuilt by ``python3 tests/cases/gen_cases.py`` in about 18 s.
+They take about 7.8 MB in all, 4.3 MB of it for the wide run.
 
 2 Sources and fabric model
 ==========================
 
 The three sources run on their own. Each offers the next beat of its stream
 once the run has opened the beat's frame, and drives random data while valid
-is low. The fabric offers the window and history of block (bx, by) of a frame
-only after the previous frame's blocks in rows by-1 to by+1 and columns bx-1 to
-bx+1 (clamped to that frame's size) have been output, because it builds them
-from that output. A frame is opened after the frame before it has taken its
-first beat, and after the commit of its own configuration where that changes.
-Stalls and pauses are set per run.
+is low. The fabric offers the window of block (bx, by) of a frame only after
+the previous frame's blocks in rows by-1 to by+1 and columns bx-1 to bx+1
+(clamped to that frame's size) have been output, because it builds them from
+that output. History step j carries columns j-1 and j, so it is offered only
+when the fabric could build both. Stalls and pauses are set per run, and a run
+can hold a frame's first window until a given number of cycles after the
+frame's first pixel.
+
+A frame is opened after the frame before it has taken its first beat, and after
+the commit of its own configuration where that changes. Its registers are
+written and read back before that, so only the COMMIT write and the wait for
+BUSY to clear stand between two frames.
 
 The APB master waits for ``pready`` for at most 24 cycles of ``pclk`` and
 checks ``pslverr`` on every transfer. ``clk`` has the period given by
-``+period_ns`` (0.889 ns by default) and ``pclk`` runs at 5 ns.
+``+period_ns`` (0.889 ns by default) and ``pclk`` runs at 5 ns. The slot T that
+the bench expects follows from ``+ad_per_col`` (8 by default, T = 64, or 4,
+T = 112).
 
 3 Checks
 ========
@@ -74,14 +88,27 @@ Output words                                       every word equal to the model
                                                    the message names frame, block, pixel,
                                                    differing fields and the expected winner
 No unexpected word                                 no ``out_valid`` beyond the expected words   interface 2.2
-Output runs                                        ``out_valid`` high for exactly 64 cycles     interface 2.2
+Output runs                                        ``out_valid`` rises only at a block's first  interface 2.2
+                                                   word and falls only after whole blocks
 In-block ready                                     ``in_ready`` high from a block's first to    spec 4.3,
                                                    its 64th pixel                               interface 3.1
-Input buffer free                                  a pixel or window beat of block k only       spec 4.3, 4.4
-                                                   after block k-3's last word
-History bank free                                  the first beat of column k only after block  spec 4.5
-                                                   k-4 (k-5 at a row end) has 40 of 64 words
-                                                   out, that is its last read issued (L = 18)
+Receive block                                      a pixel of block k only once block k-1 has   spec 4.3, 4.4
+                                                   its 14 window beats, and a window beat of
+                                                   block k only once block k-1 has its 64
+                                                   pixels, both counted before the cycle
+Input buffer free                                  a pixel of block k only in the cycle of      spec 4.3
+                                                   block k-3's last update read or later
+Window buffer and current-NIR bank free            the first window beat and the first pixel    spec 4.3,
+                                                   of block k at least one search length        4.4, 5.2
+                                                   (448 / ``AD_PER_COL`` cycles) after block
+                                                   k-2's 14th window beat
+History bank free                                  a step that starts column k only in the      spec 4.5
+                                                   cycle of the last read of block k-4, or of
+                                                   k-5 when k-5 ends its row, or later
+Update inputs                                      the first word of block k only after its     spec 4.2
+                                                   pixels, its window and the steps that
+                                                   complete columns k and k+1 (k alone at a
+                                                   row end)
 Reset                                              no ready or ``out_valid`` from the fourth     spec 8.2,
                                                    ``clk`` edge after ``rst_n`` falls, and no    interface 5
                                                    ``pready`` or ``pslverr`` from the fourth
@@ -97,45 +124,83 @@ STATUS at the end                                  CONFIGURED 1, BUSY 0, IDLE 1 
                                                    core reset
 =================================================  ===========================================  ============
 
-The history check allows 6 cycles beyond the 18-cycle latency, because the
-ports show only when a word leaves and not when its read was issued.
+The ports do not show when a read is issued, so the bench infers it from the
+output. A word read in cycle t is in ``out_data`` in cycle t + L, and a block's
+64 reads take consecutive cycles, so block k has issued its last read in cycle
+t or earlier exactly when 45 of its words were out before cycle t. The input
+buffer and history bank checks use this rule with no margin. The search reads
+are not seen at all, so the window buffer check uses the shortest time in which
+the search of block k-2 can run once its window is in.
+
+The runs with every source always valid (workload and wide, and the workload
+run at four units) add the checks below.
+
+==========================  ======================================================  ==============
+Check                       Rule                                                    Source
+==========================  ======================================================  ==============
+Block interval              first words of consecutive blocks of one frame exactly  spec 4.1, 4.6
+                            T cycles apart, row changes included
+Frame change                first words of a frame's last block and of the next     spec 4.6
+                            frame's first block at most 2T cycles apart
+Sustained ready             ``in_ready`` low for at most T cycles before a block's  spec 4.3
+                            first pixel; at T = 64 it falls only before block 3
+                            at start-up and before the first four blocks of a
+                            new frame
+Latency                     at T = 64, the last word of block k in ``out_data``     spec 4.3, 6.5
+                            exactly L = 18 cycles after the cycle in which block
+                            k+3's first pixel is taken, for every block
+==========================  ======================================================  ==============
+
+The latency check holds the update's fixed latency against the input at the one
+point where the specification ties them: with a sustained source, block k+3's
+first pixel is taken in the cycle of block k's last read. Since the reads of a
+block follow its slot's start by a fixed count, this also holds the first word
+of every block at a fixed distance from its slot.
 
 4 Runs
 ======
 
 A run is chosen by ``+test=NAME``. ``+seed=N`` seeds the bench's own random
 stalls and reset points. The ``bench`` section of ``design.json`` makes twelve
-runs of ten kinds, stalls and resets each with two seeds. The runs are
-given in the table below, with the review cases of the design review that each
-one covers.
+runs of eleven kinds, the resets run with two seeds. The stalls run plays its
+pattern twice, with seed N and then N + 1, which used to take two runs, and
+the drain and commit runs each play a second scenario after their own. The runs
+are given in the table below, with the review cases of the design review that
+each one covers.
 
 =========  ===============================================================  ================  ===========
 Run        Stimulus and checks beyond those of section 3                    Specification     Review
 =========  ===============================================================  ================  ===========
-workload   three frames of 6 x 3 blocks, every source always valid, at the  4.1, 4.2, 4.6     F1, F2, L1
+workload   three frames of 6 x 3 blocks, every source always valid, at the  4.1 to 4.6        F1, F2, L1
            SDC period; prints ``FIGURE block_cycles N``, the longest
-           interval between the first words of consecutive blocks, and
-           requires every interval to be equal; STATUS in traffic shows
-           IDLE 0
+           interval between the first words of consecutive blocks of one
+           frame; STATUS in traffic shows IDLE 0
 stalls     4 x 3 frames with ``in_valid`` dropped for 1 to 3 cycles before  4.3, 7.2          F1, F3
-           pixel 61, 62, 63 or 64 of each block while the input is full,
-           then random stalls on every port (30, 40 and 25 percent), then
-           two 1 x 3 frames after a commit
-drain      one 3 x 2 frame then nothing, until every word is out, and       4.2,              F4
+           pixel 61, 62, 63 or 64 of each block, then random stalls on
+           every port (30, 40 and 25 percent), then two 1 x 3 frames after
+           a commit; the whole pattern again with the next seed
+drain      one 3 x 2 frame then nothing, until every word is out, and       4.2, 4.3,         F4, G1
            STATUS then shows FRAMES 1 and IDLE 1; later a frame after a     interface 4
            2500-cycle gap, checked to find the frame before it fully
            output when its first pixel is offered; then a frame whose
-           pixels start 700 cycles after its fabric beats
+           pixels start 700 cycles after its fabric beats, and at once a
+           frame whose first window is held until 200 cycles after its
+           first pixel while its pixels keep coming; the frame before must
+           be fully output before that window is taken
 small      three 2 x 2 frames, two 1 x 1, one 2 x 1 and one 1 x 2, each     4.2               R1
            next frame's first window waiting for the previous frame's last
            block
-commit     a commit replaced by a second before the first frame; a commit   7.1, 7.2,         F5, R3
+commit     a commit replaced by a second before the first frame; a commit   6.5, 7.1, 7.2,    F5, G5, R3
            in the last block row of a 4 x 2 frame changing c, both          interface 3
            thresholds and the size to 1 x 3, followed at once by a THRESH
            write that must end with ``pslverr``; registers read back
-           unchanged; both frames after it use the new configuration
-resets     ``rst_n`` alone (8 cycles) in mid-frame: registers unchanged,    8.2 to 8.5, 7.3   F6, L3, L4,
-           CONFIGURED clears, beats offered in the first cycle after                          R4
+           unchanged; then a commit during the 1 x 3 frames that changes
+           c, both thresholds and the size to 3 x 2; every new frame must
+           follow the one before with no gap in the pixel source, so that
+           the update holds both configurations at once
+resets     the reset sweep (``xreset_sweep`` with the run's seed) first;    8.2 to 8.5, 7.3   F6, L3, L4,
+           ``rst_n`` alone (8 cycles) in mid-frame: registers unchanged,                      R4
+           CONFIGURED clears, beats offered in the first cycle after
            release are not taken before a new commit; ``presetn`` alone (4
            cycles) inside a read and again with a read set up in the first
            ``pclk`` cycle after release, reset values read back and
@@ -176,18 +241,147 @@ search     three 12 x 10 frames of random texture. In the first two every   5.1,
            ties that fall to each rule of the key (abs(dx) + abs(dy), dy
            in one column and across columns, dx) and near ties, where the
            offset that the key prefers costs 1 or 2 more and loses
+wide       one frame of 480 x 2 blocks, every source always valid, on       3, 4.6, 6.1
+           filtered history, with a row change at full width
 =========  ===============================================================  ================  ===========
 
-Review cases F7, F8, L5 and L6 concern timing, the clock tree and the power
-grid, and are left to the flow's own checks.
+``make workload-4`` runs the workload run in the four-state simulator on a
+build with ``TNR_AD_PER_COL`` = 4 and ``+ad_per_col=4``, outside CI. It passes
+only when the run ends with ``BENCH PASS`` and prints ``FIGURE block_cycles
+112``. Review cases F7, F8, L5 and L6 concern timing, the clock tree and the
+power grid, and are left to the flow's own checks.
+
+4.1 Reset sweep
+---------------
+
+The resets run starts with a sweep of both resets across the two crossings
+(``xreset_sweep`` in ``tb/tnr_tb_xreset.svh``), before its own traffic. The
+sweep starts from the random start state with both resets at their minimum
+lengths and ends the same way, so the traffic that follows finds the block as
+after power-up. Every input valid stays low, so no beat is offered and no word
+is due.
+
+Each trial pulls ``rst_n`` low to clear CONFIGURED, writes a legal
+configuration that differs from the reset value in every register, and writes
+COMMIT. The commit crosses to the core and back until BUSY reads clear, and the
+status snapshot that it changes crosses to ``pclk`` until STATUS shows
+CONFIGURED 1, so every trial falls in both transfers. One reset starts at a
+given offset from the ``pclk`` edge at which the bench raises ``penable`` for
+the COMMIT write, and is held for exactly its minimum length (specification,
+section 8.3). For both resets together the two pins fall at the same moment,
+part of a ``pclk`` cycle after the edge and clear of any ``clk`` edge.
+
+The sweep first times both transfers with back-to-back STATUS reads after six
+undisturbed commits and keeps the longest. BUSY reads clear 9 ``pclk`` cycles
+(51 ``clk`` cycles) after the edge, and STATUS shows CONFIGURED 1 after 11 (62).
+The offsets run from a few cycles before the access phase to a few cycles past
+the later of the two, as given in the table below.
+
+===========  ============  ==========  ======  ================  ================
+Reset        Step          Offsets     Trials  Commit transfer   Status transfer
+===========  ============  ==========  ======  ================  ================
+``rst_n``    ``clk``       -6 to 68    75      64                75
+``presetn``  ``pclk``      -3 to 13    17      15                17
+both         ``pclk``      -3 to 13    17      15                17
+===========  ============  ==========  ======  ================  ================
+
+After each reset the sweep makes the checks in the table below, and reports
+every failure with the reset and its offset.
+
+======================  ==========================================================  ===============
+Check                   Rule                                                        Source
+======================  ==========================================================  ===============
+Handshake outputs       every ready output and ``out_valid`` low from the third     spec 8.2,
+                        ``clk`` edge after ``rst_n`` falls to the second after it   interface 5
+                        rises, and ``pready`` and ``pslverr`` the same on ``pclk``
+COMMIT write            answered by the third ``pclk`` edge after ``presetn``       spec 8.4
+                        falls or else after it rises, and without ``pslverr``
+                        when answered before
+First access            a read set up in the first ``pclk`` cycle after the reset   spec 8.4
+                        ends completes without ``pslverr`` and returns the value
+                        that the next row gives
+Registers               reset values after ``presetn``, the written values after    spec 8.4,
+                        ``rst_n`` alone                                             interface 4
+BUSY                    clear within twice the undisturbed commit transfer after    spec 7.1, 8.4
+                        the reset or the COMMIT write ends
+STATUS                  BUSY 0, IDLE 1 and FRAMES 0 once settled                    interface 4
+Not configured          no ready output rises after a core reset when CONFIGURED    spec 7.3
+                        then reads 0
+Snapshot after presetn  CONFIGURED never reads 1 and later 0                        interface 4
+New commit              a further COMMIT completes and STATUS shows CONFIGURED 1    spec 7.1
+No output               ``out_valid`` never high                                    interface 2.2
+======================  ==========================================================  ===============
+
+The first access reads FRAME, NOISE_A, NOISE_BC, THRESH, CTRL and STATUS in
+turn, and STATUS at every even offset of the ``pclk`` resets. It is left out
+where the COMMIT write still holds the bus when the reset ends, so 103 of the
+109 trials make it.
+
+CONFIGURED after a trial depends on where the reset fell. The specification
+fixes it at the ends of the range and allows either value between them (section
+8.4), and the sweep holds the outcomes, in order of offset, to the rules in the
+table below.
+
+===========  ==============================================================================
+Reset        CONFIGURED over the offsets
+===========  ==============================================================================
+``rst_n``    1 while the request can still be up when the core leaves reset, then 0. One
+             run of 1 from the first offset, and 0 at the last.
+``presetn``  Where the COMMIT write was answered before the reset, 0 while the commit is
+             lost, then 1, and 1 at the last offset.
+both         Where the COMMIT write was answered before the reset, at most one run of 1,
+             and 0 at the last offset.
+===========  ==============================================================================
+
+A COMMIT write answered after ``presetn`` without ``pslverr`` must give
+CONFIGURED 1. For both resets the specification gives the state after
+power-up, which the sweep reads as the registers at their reset values and the
+core not configured, except that a request still up when the core leaves reset
+is taken as for ``rst_n`` alone. At the minimum lengths the core can leave reset
+before ``presetn`` has cleared the request on the ``pclk`` side.
+
+On the committed RTL both seeds pass. The sweep takes 34 us of the run's 40 us
+of simulated time, and each resets run takes 0.3 to 0.6 s in Verilator.
+CONFIGURED reads 1 after ``rst_n`` at offsets -6 to 11 and 0 from 12, after
+``presetn`` 0 only at -2, where the COMMIT write is answered at the third edge
+and lost, and after both 1 at -1 to 1. At -3 the COMMIT write is answered after
+``presetn``. BUSY clears at most 10 ``pclk`` cycles after a reset.
+
+The sweep was seen to fail on copies of the committed RTL with one defect each,
+as shown in the table below.
+
+===================================================  ====================================================
+Defect                                               First report of the sweep
+===================================================  ====================================================
+Handshake outputs cleared with the logic, one edge   ready outputs high after ``clk`` edge 3 of ``rst_n``
+late
+``pready`` cleared with the logic, and a transfer    ``pready`` high after ``pclk`` edge 3 of ``presetn``
+started during the reset
+CONFIGURED not cleared by ``rst_n``                  STATUS shows CONFIGURED 1 after ``rst_n``
+STATUS register not cleared by ``presetn``           CONFIGURED shown 1 after both resets, then 0
+===================================================  ====================================================
+
+An acknowledge synchronizer that resets to 0 instead of 1 passes in either
+crossing, because its reset value never reaches the ports at these clock rates.
+After ``presetn`` the core drops its acknowledge 3 ``clk`` cycles after the
+request falls at the third ``pclk`` edge, long before the register file takes a
+transfer again. After ``rst_n`` the status crossing's hold-off of 15 cycles
+covers the same case. Removing that hold-off stops the run on the status
+crossing's own assertion, and passes with assertions left out, because every
+snapshot that STATUS shows is still one that the core held.
 
 5 Readings of the specification
 ===============================
 
 Where the specification leaves a choice, the bench takes the reading below.
 
+- A transfer in cycle t is sampled at the rising edge that ends cycle t, and a
+  read issued in cycle t gives its word in ``out_data`` in cycle t + L. Block
+  k+3's first pixel is therefore taken exactly L cycles before block k's last
+  word is seen.
 - The window of a frame carries the search bytes of the history that the
   fabric sends with it, which is the block's output of the frame before.
+- A history step is sent only when the fabric could build both of its columns.
 - When the frame size changes, the fabric's previous frame is cut or extended
   by edge replication to the new size, and the fabric waits on the previous
   frame's own blocks (clamped to its size).
@@ -209,45 +403,79 @@ Where the specification leaves a choice, the bench takes the reading below.
 6 Results
 =========
 
-The runs were last made on the RTL in Verilator 5.046 (``--binary --timing``),
-from a zero start, from all ones (``+verilator+rand+reset+1``) and from a random
-start state (``+verilator+rand+reset+2``, seeds 1 to 3), and in the four-state
-simulator. Every run passed in each, as the table below shows. The twelve runs
-of ``design.json`` take 1.9 s together in Verilator.
+The runs were made on the eight-unit RTL in Verilator 5.046 (``--binary
+--timing``), from a zero start, from all ones (``+verilator+rand+reset+1``) and
+from a random start state (``+verilator+rand+reset+2``, seeds 1 to 3), in the
+four-state simulator, and through sign-off's bench check. Every run passed in
+each, as the table below shows. The twelve runs of ``design.json`` take 3.1 s
+together in sign-off's bench check.
 
 =========  ==========  ==========  ==========  ==============================================
 Run        Zero start  Random      Four-state  Note
 =========  ==========  ==========  ==========  ==============================================
-workload   pass        pass        pass        ``FIGURE block_cycles 112``, every interval 112
+workload   pass        pass        pass        ``FIGURE block_cycles 64``, every interval 64,
+                                               frame changes 92 and 92 cycles
 stalls     pass        pass        pass        seeds 1 to 5 from a zero start
-drain      pass        pass        pass
+drain      pass        pass        pass        late window taken 201 cycles after the first
+                                               pixel, the frame before fully out
 small      pass        pass        pass
-commit     pass        pass        pass
+commit     pass        pass        pass        frame changes 69, 141, 189 and 197 cycles
 resets     pass        pass        pass        seeds 1 and 2
 corners    pass        pass        pass
 bankhold   pass        pass        pass        refill up to 4 columns ahead of the output
 apbbusy    pass        pass        pass
-search     pass        pass        pass        0.8 s, the longest run
+search     pass        pass        pass
+wide       pass        pass        pass        every interval 64, 1.3 s, the longest run
 =========  ==========  ==========  ==========  ==============================================
 
-The bench was also seen to fail on bad inputs: a flipped bit in an expected
-word, ``in_ready`` dropped for one cycle inside a block, ``win_ready`` forced
-high during reset, a 65-cycle output run and ``in_ready`` forced high with the
-input buffers full each end the run with ``BENCH FAIL`` and the right reason.
+In the commit run the update takes the first 1 x 3 block 69 cycles after the
+last block of the 4 x 2 frame, so the last 13 pixels of one frame and the first
+of the next are in the update stages together, each with its own noise model
+and thresholds. The other frame changes of that run wait for the fabric.
+
+``make workload-4`` passed with ``FIGURE block_cycles 112``, every interval 112
+and frame changes of 112 cycles. Every other run also passed on the four-unit
+build in Verilator, with ``+ad_per_col=4``.
+
+The bench was seen to fail on bad inputs, each made on a copy of the bench or
+the vectors outside the repository. The table below gives the first error of
+each.
+
+==================================================  ==================================================
+Bad input                                           First error
+==================================================  ==================================================
+``in_ready`` seen low for 3 cycles at the start of  in_ready low for 4 cycles before block 10 in a
+block 10 of the workload                            sustained stream
+``out_valid`` and ``out_data`` one cycle late       pixel 0 of block 3 taken before block 0 issued
+                                                    its last read, then last word of block 0 19
+                                                    cycles after the first pixel of block 3
+``in_ready`` forced high before block 0's last      pixel 0 of block 3 taken before block 0 issued
+read                                                its last read
+``hist_ready`` forced high while the refill waits   history step 6 of frame 0 started column 6
+for a bank (bankhold)                               while block 2 still reads bank 1
+``win_ready`` forced high inside block 2            window beat 0 of block 3 taken while block 2
+                                                    has 40 of 64 pixels
+the two halves of every history beat swapped        frame 1 block 18 word 0 differs in R G B NIR
+                                                    flags
+the eight-unit build run with ``+ad_per_col=4``     block intervals inside a frame from 64 to 64
+                                                    cycles, expected 112
+``make workload-4`` on an eight-unit build          exit 1, FIGURE block_cycles 64
+==================================================  ==================================================
 
 6.1 Mutants
 -----------
 
 The sign-off mutant check draws 30 mutants over the whole RTL and 20 more in its
-control logic. Its score before and after the search run, the power-up STATUS
-reads and the c d^2 sweep were added is given in the table below.
+control logic. Its score on the four-unit RTL, before and after the search run,
+the power-up STATUS reads and the c d^2 sweep were added, and on the eight-unit
+RTL with the present bench, is given in the table below.
 
-=========  ===========  ===========  =====
-Draw       Before       After        Bar
-=========  ===========  ===========  =====
-all        23 of 30     28 of 30     26
-control    17 of 20     18 of 20     14
-=========  ===========  ===========  =====
+=========  ===============  ===============  ===============  =====
+Draw       Four, before     Four, after      Eight            Bar
+=========  ===============  ===============  ===============  =====
+all        23 of 30         28 of 30         28 of 30         26
+control    17 of 20         18 of 20         17 of 20         14
+=========  ===============  ===============  ===============  =====
 
 Before, the bench never made column dx = -4 or dx = +8 win with a SAD close to
 ``sad_thr``, nor dx = +1 win with a negative dy, so a wrong half-row sum, a wrong
@@ -258,8 +486,8 @@ sweep of the corners run catches a wrong propagate term in the upper part of the
 c d^2 + 256 P adder, which shows only when bit 27 of the sum is set alone above
 bit 19, so that Pp must saturate on that bit.
 
-The survivors left are given in the table below, with the reason each is hard
-to catch at the ports.
+The survivors on the eight-unit RTL are given in the table below, with the
+reason each is hard to catch at the ports.
 
 ====================================  ================================================
 Mutant                                Why it survives
@@ -271,19 +499,15 @@ hold-off counter stuck at 0           cycles instead of 15. The first status sna
                                       allows, and every value shown is still a
                                       snapshot of the core.
 ``tnr_cfg_sync``, take on             The core takes a commit one ``clk`` cycle after
-``req & ack`` instead of              the request arrives. No latency of the commit
-``req & ~ack``                        crossing is specified, so the ports cannot tell.
-                                      The one other difference is a request seen for a
-                                      single cycle as the core leaves reset, which the
-                                      ports cannot place against the release.
-``tnr_search``, bank 0 entry load     Each entry of the current-NIR bank also reloads
-enable stuck at 1                     while it fills. The bank is read only by the
-                                      search of a complete block and is refilled only
-                                      after that search, so no output changes.
-``tnr_search_pick``, result gate      The winner registers load in every cycle. The
-SE stuck at 1                         pick tree holds its result between searches and
-                                      the update samples it once, at its start, so no
-                                      output changes.
+``~ack_q`` inverted                   the request arrives. No latency of the commit
+                                      crossing is specified, so the ports cannot tell.
+``tnr_search``, row-ready bank        The term lets the search read a row of a block
+match stuck at 0 (two mutants)        whose pixels are still arriving. Without it the
+                                      search waits longer, and its winner is still
+                                      ready before the rotation in every run, so no
+                                      output and no interval changes.
+``tnr_sequencer``, history frame      No output of any run changes. This survivor has
+open condition inverted               not been analysed yet.
 ====================================  ================================================
 
 7 Not covered
@@ -292,6 +516,14 @@ SE stuck at 1                         pick tree holds its result between searche
 The scan ports are held idle (``scan_en`` low) and ``scan_out`` is not checked.
 ``out_data`` and ``prdata`` are not checked outside valid and ready cycles,
 because the interface leaves them free there. The fifth-frame limit of
-specification 7.2 is not reached by any run. Frame sizes above 12 blocks wide or
-10 blocks high are not played, so the largest sizes are checked only as stored
-register values.
+specification 7.2 is not reached by any run. Frames higher than 10 blocks are
+not played, so the largest heights are checked only as stored register values.
+The search reads are not seen at the ports, so the release of a window buffer
+and a current-NIR bank is checked only against the shortest search.
+
+At a slot of 112 cycles the current-NIR bank, not the input buffer, holds back
+block k+3, so the exact latency and sustained ready checks are made only at 64.
+The late-window check of the drain run also assumes a slot of 64, since at 112
+the older frame's last word is due after the 200-cycle hold. ``make
+workload-4`` runs outside CI, so the four-unit build is not checked at every
+landing.

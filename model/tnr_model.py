@@ -12,7 +12,9 @@ BLOCK = 8
 WINDOW_ROWS = 14
 WINDOW_BYTES = 24
 HISTORY_ROWS = 14
-HISTORY_BEATS = 56
+COLUMN_WORDS = 112
+STEP_BEATS = 56
+WORD_MASK = (1 << 64) - 1
 DX_RANGE = range(-8, 9)
 DY_RANGE = range(-3, 4)
 
@@ -213,25 +215,16 @@ class BlockResult:
     words: list
 
 
-def history_column(beats):
-    """56 history beats as 14 rows of 8 words."""
-    words = []
-    for beat in beats:
-        words.append(beat & ((1 << 64) - 1))
-        words.append(beat >> 64)
-    return [words[8 * r:8 * r + 8] for r in range(HISTORY_ROWS)]
-
-
-def process_frame(config, pixels, windows, histories):
+def process_frame(config, pixels, windows, history):
     """Run one frame as the block sees it.
 
     pixels[k]: 64 pixels of block k in raster order
     windows[k]: 14 window beats of block k
-    histories[k]: 56 history beats of column k
+    history: the frame's history beats, N + 1 steps of 56
     Blocks and columns are in raster order over config.width by config.height."""
     width = config.width
     results = []
-    columns = [history_column(beats) for beats in histories]
+    columns = history_columns(history, len(pixels))
     for k, block_pixels in enumerate(pixels):
         bx = k % width
         row_start = k - bx
@@ -243,10 +236,44 @@ def process_frame(config, pixels, windows, histories):
             for j in range(BLOCK):
                 x = clamp(BLOCK * bx + j + dx, 0, BLOCK * width - 1)
                 column = columns[row_start + x // BLOCK]
-                history = column[i + dy + 3][x % BLOCK]
-                words.append(update(block_pixels[8 * i + j], history, config, sad))
+                history_word = column[BLOCK * (i + dy + 3) + x % BLOCK]
+                words.append(update(block_pixels[8 * i + j], history_word, config, sad))
         results.append(BlockResult(dx, dy, sad, words))
     return results
+
+
+# ------------------------------------------------------------------------------
+# History beats
+# ------------------------------------------------------------------------------
+
+# Step j carries word 56 + m of column j - 1 in bits 63:0 and word m of column j
+# in bits 127:64 of its beat m. Step 0 and step N send 0 in their missing half.
+def history_steps(columns):
+    """Beats of a frame from its columns of 112 words."""
+    half = COLUMN_WORDS // 2
+    beats = []
+    for j in range(len(columns) + 1):
+        for m in range(STEP_BEATS):
+            low = columns[j - 1][half + m] if j > 0 else 0
+            high = columns[j][m] if j < len(columns) else 0
+            beats.append(low | (high << 64))
+    return beats
+
+
+def history_columns(beats, count):
+    """Columns of 112 words from a frame's count + 1 steps."""
+    half = COLUMN_WORDS // 2
+    if len(beats) != STEP_BEATS * (count + 1):
+        raise ValueError(f"{len(beats)} history beats for {count} columns")
+    columns = [[0] * COLUMN_WORDS for _ in range(count)]
+    for j in range(count + 1):
+        for m in range(STEP_BEATS):
+            beat = beats[STEP_BEATS * j + m]
+            if j > 0:
+                columns[j - 1][half + m] = beat & WORD_MASK
+            if j < count:
+                columns[j][m] = beat >> 64
+    return columns
 
 
 # ------------------------------------------------------------------------------
@@ -297,24 +324,22 @@ def window_beats(previous, config, bx, by):
     return beats
 
 
-def history_beats(previous, config, bx, by):
-    """56 history beats of column (bx, by) from the previous frame's words."""
+def history_words(previous, config, bx, by):
+    """112 words of history column (bx, by), word 8r + c from row r and column c."""
     rows = BLOCK * config.height
-    beats = []
+    words = []
     for r in range(HISTORY_ROWS):
         y = clamp(BLOCK * by - 3 + r, 0, rows - 1)
-        for pair in range(4):
-            x = BLOCK * bx + 2 * pair
-            beats.append(previous[y][x] | (previous[y][x + 1] << 64))
-    return beats
+        words += previous[y][BLOCK * bx:BLOCK * bx + BLOCK]
+    return words
 
 
 def fabric_streams(previous, config):
-    """Window and history beats of every block of a frame, in block order."""
+    """Window beats of every block, in block order, and the frame's history beats."""
     windows = []
-    histories = []
+    columns = []
     for by in range(config.height):
         for bx in range(config.width):
             windows.append(window_beats(previous, config, bx, by))
-            histories.append(history_beats(previous, config, bx, by))
-    return windows, histories
+            columns.append(history_words(previous, config, bx, by))
+    return windows, history_steps(columns)

@@ -280,9 +280,9 @@ class Run:
                                 for word in row] for row in history_picture]
 
         windows, _ = model.fabric_streams(model.refit(window_picture, config), config)
-        _, histories = model.fabric_streams(model.refit(history_picture, config), config)
+        _, history = model.fabric_streams(model.refit(history_picture, config), config)
         pixels = model.blocks_of_image(current, config)
-        results = model.process_frame(config, pixels, windows, histories)
+        results = model.process_frame(config, pixels, windows, history)
 
         record = [config.width, config.height]
         record += [written[offset] for offset in (0x008, 0x00C, 0x010, 0x014)]
@@ -291,10 +291,10 @@ class Run:
         record += [0] * (RECORD_WORDS - len(record))
         self.records.append(record)
 
-        for block_pixels, block_windows, column, result in zip(pixels, windows, histories, results):
+        self.histories += history
+        for block_pixels, block_windows, result in zip(pixels, windows, results):
             self.pixels += block_pixels
             self.windows += block_windows
-            self.histories += column
             self.outputs += result.words
             self.blocks.append(((result.dx + 8) << 24) | ((result.dy + 3) << 16) | result.sad)
 
@@ -382,8 +382,9 @@ def stalls():
     run = Run("stalls", 2)
     run.start_segment()
     scene = Scene(run.rng, step=(-2, 1))
-    sequence(run, scene, merged(size(4, 3), BASE), 2)
-    sequence(run, scene, merged(size(1, 3), noise(40, 20, 90), thresholds(90, 3000)), 2, start=3)
+    for start in (0, 5):
+        sequence(run, scene, merged(size(4, 3), BASE), 2, start=start)
+        sequence(run, scene, merged(size(1, 3), noise(40, 20, 90), thresholds(90, 3000)), 2, start=start + 3)
     return run
 
 
@@ -391,7 +392,7 @@ def drain():
     run = Run("drain", 3)
     run.start_segment()
     scene = Scene(run.rng, step=(1, -1))
-    sequence(run, scene, merged(size(3, 2), BASE), 4)
+    sequence(run, scene, merged(size(3, 2), BASE), 6)
     return run
 
 
@@ -412,6 +413,7 @@ def commit():
     scene = Scene(run.rng, step=(-3, 2))
     sequence(run, scene, merged(size(4, 2), noise(16, 32, 64), thresholds(1023, 16383)), 1)
     sequence(run, scene, merged(size(1, 3), noise(16, 32, 200), thresholds(24, 900)), 2, start=2)
+    sequence(run, scene, merged(size(3, 2), noise(16, 32, 90), thresholds(60, 2000)), 2, start=4)
     return run
 
 
@@ -509,6 +511,20 @@ def apb_busy():
     return run
 
 
+def wide():
+    """One frame of the full width and two block rows, on history that is already filtered."""
+    run = Run("wide", 11)
+    rng = run.rng
+    run.start_segment()
+    config = Config(width=480, height=2)
+    scene = Scene(rng, step=(1, 0), size=256)
+    earlier = scene.picture(config, 0)
+    history = [[make_history(word, rng.randrange(4096), FLAG_VALID) for word in row] for row in earlier]
+    run.frame(merged(size(480, 2), BASE), scene.picture(config, 1), window_picture=earlier,
+              history_picture=history)
+    return run
+
+
 def search():
     run = Run("search", 10)
     rng = run.rng
@@ -563,7 +579,7 @@ def search():
 
 
 def main():
-    for build in (workload, stalls, drain, small, commit, resets, corners, bank_hold, apb_busy, search):
+    for build in (workload, stalls, drain, small, commit, resets, corners, bank_hold, apb_busy, search, wide):
         run = build()
         run.write()
         print(f"{run.name:10s} frames {len(run.records):3d}  pixels {len(run.pixels):6d}")
