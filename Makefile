@@ -229,10 +229,20 @@ check-clock:
 # Sign-off
 # ------------------------------------------------------------------------------
 
+# The IR feed points in signoff/tnr.toml are generated from the power grid of a build. make signoff stops before the
+# long stages where the committed ones no longer fit that grid.
+power-sources: $(BUILD)/pdn.odb
+	python3 scripts/power_sources.py $(BUILD)/pdn.def signoff/tnr.toml
+
+check-power-sources: $(BUILD)/pdn.odb
+	python3 scripts/power_sources.py --check $(BUILD)/pdn.def signoff/tnr.toml
+
+.PHONY: power-sources check-power-sources
+
 # Every stage to the GDS and the views, then sign-off and the project's own checks on the final layout. Each part
 # runs whatever the others gave, and the target fails where any part failed. SIGNOFF_ARGS=--record renews
 # runs/signoff.csv.
-signoff: $(BUILD)/tnr.gds $(VIEWS)
+signoff: check-power-sources $(BUILD)/tnr.gds $(VIEWS)
 	@status=0; \
 	$(SIGNOFF) run -j $(THREADS) signoff/tnr.toml -D build=$(BUILD) --out $(BUILD)/signoff $(SIGNOFF_ARGS) \
 	    > $(BUILD)/signoff.log 2>&1 || status=1; \
@@ -304,6 +314,22 @@ test-clock-check: $(VIEWS)
 	@echo "flow_late_port_clock: check-clock fails as expected"
 
 .PHONY: test-checks test-clock-check
+
+# Feed points left from an outline one M8 pitch lower and one M7 pitch narrower than the build's
+test-power-sources: $(BUILD)/pdn.odb
+	@mkdir -p $(BUILD)/cases
+	@python3 tests/cases/power_stale_sources.py $(BUILD)/pdn.def signoff/tnr.toml $(BUILD)/cases/power_stale_sources.toml
+	@if python3 scripts/power_sources.py --check $(BUILD)/pdn.def $(BUILD)/cases/power_stale_sources.toml \
+	        > $(BUILD)/cases/power_stale_sources.out 2>&1; then \
+	    echo "power_stale_sources: check-power-sources passed a stale block"; exit 1; \
+	fi
+	@grep -E '^FAIL power sources' $(BUILD)/cases/power_stale_sources.out \
+	    || { echo "power_stale_sources: check-power-sources failed otherwise"; exit 1; }
+	@echo "power_stale_sources: check-power-sources fails as expected"
+
+test-checks: test-power-sources
+
+.PHONY: test-power-sources
 
 # ------------------------------------------------------------------------------
 # Continuous integration
