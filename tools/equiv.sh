@@ -27,9 +27,14 @@ $SYNTH ref --top "$TOP" "${libraries[@]}" "${sources[@]}" --remove-port scan_out
     || { tail -20 "$folder/ref.log"; exit 1; }
 grep -E '^(x|z|undriven|full_case|parallel_case|latch) ' "$folder/in/ref.findings" || true
 
-PLACED_DEF=$layout EQUIV_NETLIST=$folder/in/net.v $PNR_RUN -log "$folder/netlist.log" tools/equiv_netlist.tcl \
-    > /dev/null 2>&1 || { tail -20 "$folder/netlist.log"; exit 1; }
+PLACED_DEF=$layout EQUIV_NETLIST=$folder/in/net.v EQUIV_FOLDED=$folder/in/folded.v $PNR_RUN \
+    -log "$folder/netlist.log" tools/equiv_netlist.tcl > /dev/null 2>&1 || { tail -20 "$folder/netlist.log"; exit 1; }
+grep -h -E '^register copies folded' "$folder/netlist.log"
 cp -r "$SYNTH_STAGES" "$folder/in/stages"
+
+# With register copies, the reference is proved against the folded netlist, and the placed netlist against that.
+candidate=net.v
+[ -f "$folder/in/folded.v" ] && candidate=folded.v
 
 # ------------------------------------------------------------------------------
 # Job
@@ -43,7 +48,7 @@ for library in $CELL_LIBS_SLOW $MACRO_LIBS; do quoted+=("'$library'"); done
 cat > "$folder/job.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
-  - ['in/net.v', 'in/ref.v.boxes']
+  - ['in/$candidate', 'in/ref.v.boxes']
 verilog_design1_top: '$TOP'
 verilog_design2_top: '$TOP'
 liberty_files: [$(IFS=,; echo "${quoted[*]}")]
@@ -60,6 +65,29 @@ report_json: 'report.json'
 log_file: 'equiv.log'
 JOB
 
+# A copy and its source load the same D on the same clock, so they differ only in what they power up in. The
+# second job has the placed netlist as golden, which powers up in whatever state serves, so each copy may start
+# like its source. gatesyn's manual proves its own register copies in the same way.
+if [ "$candidate" = folded.v ]; then
+    cat > "$folder/copies.yaml" <<JOB
+input_paths:
+  - ['in/net.v', 'in/ref.v.boxes']
+  - ['in/folded.v', 'in/ref.v.boxes']
+verilog_design1_top: '$TOP'
+verilog_design2_top: '$TOP'
+liberty_files: [$(IFS=,; echo "${quoted[*]}")]
+mode: replace
+golden_x: free
+clock: ['clk', 'pclk']
+control_rule: off
+constants: {scan_en: 0}
+threads: $THREADS
+budget_wall_s: $EQUIV_BUDGET
+report_json: 'copies.json'
+log_file: 'copies.log'
+JOB
+fi
+
 # ------------------------------------------------------------------------------
 # Proof
 # ------------------------------------------------------------------------------
@@ -70,4 +98,12 @@ status=0
 $EQUIV --config job.yaml > run.log 2>&1 || status=$?
 grep -h -o -E 'Verdict: .*' run.log || tail -5 run.log
 echo "equivalence: exit $status, log in $folder/run.log"
+
+if [ -f copies.yaml ]; then
+    copies_status=0
+    $EQUIV --config copies.yaml > copies_run.log 2>&1 || copies_status=$?
+    grep -h -o -E 'Verdict: .*' copies_run.log || tail -5 copies_run.log
+    echo "equivalence of the register copies: exit $copies_status, log in $folder/copies_run.log"
+    [ "$status" -eq 0 ] && status=$copies_status
+fi
 exit $status
