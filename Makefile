@@ -104,7 +104,7 @@ $(BUILD)/floorplan.sum:    $(BUILD)/synth.v         flow/floorplan.tcl    $(FLOW
 $(BUILD)/pdn.sum:          $(BUILD)/floorplan.odb   flow/pdn.tcl          $(FLOW_COMMON) FORCE ; $(write_sum)
 $(BUILD)/taps.sum:         $(BUILD)/pdn.odb         flow/taps.tcl         $(FLOW_COMMON) FORCE ; $(write_sum)
 $(BUILD)/scan_swap.sum:    $(BUILD)/taps.odb        flow/scan_swap.tcl    $(FLOW_COMMON) FORCE ; $(write_sum)
-$(BUILD)/global_place.sum: $(BUILD)/scan_swap.odb   flow/global_place.tcl $(FLOW_COMMON) FORCE ; $(write_sum)
+$(BUILD)/global_place.sum: $(BUILD)/scan_swap.odb   flow/global_place.tcl flow/clone.tcl $(FLOW_COMMON) FORCE ; $(write_sum)
 $(BUILD)/scan_stitch.sum:  $(BUILD)/global_place.odb flow/scan_stitch.tcl $(FLOW_COMMON) FORCE ; $(write_sum)
 $(BUILD)/detail_place.sum: $(BUILD)/scan_stitch.odb flow/detail_place.tcl $(FLOW_COMMON) FORCE ; $(write_sum)
 $(BUILD)/cts.sum:          $(BUILD)/detail_place.odb flow/cts.tcl        $(FLOW_COMMON) FORCE ; $(write_sum)
@@ -327,9 +327,42 @@ test-power-sources: $(BUILD)/pdn.odb
 	    || { echo "power_stale_sources: check-power-sources failed otherwise"; exit 1; }
 	@echo "power_stale_sources: check-power-sources fails as expected"
 
-test-checks: test-power-sources
+# The clone pass on a netlist with a register over 24 sinks: the fanout check fails before placement and passes
+# after it, and the placed netlist with its register copies is proved equal to the RTL. A copy that loads another
+# D must then fail the proof.
+CLONE_CASE := $(BUILD)/cases/flow_copied_gates
 
-.PHONY: test-power-sources
+test-clone: $(BUILD)/detail_place.odb
+	@rm -rf $(CLONE_CASE); mkdir -p $(CLONE_CASE)
+	@GOOD_BUILD=$(BUILD) CASE_BUILD=$(CLONE_CASE) $(PNR_RUN) -log $(CLONE_CASE)/case.log tests/cases/flow_copied_gates.tcl \
+	    > /dev/null 2>&1 || { tail -5 $(CLONE_CASE)/case.log; echo "flow_copied_gates: no bad input"; exit 1; }
+	@if $(MAKE) --no-print-directory check-fanout PLACED_DEF=$(CLONE_CASE)/scan_swap.def > $(CLONE_CASE)/before.out 2>&1; then \
+	    echo "flow_copied_gates: check-fanout passed the bad input"; exit 1; \
+	fi
+	@grep -E '^over 24' $(CLONE_CASE)/before.out || { echo "flow_copied_gates: check-fanout failed otherwise"; exit 1; }
+	@for stage in global_place scan_stitch detail_place; do \
+	    BUILD=$(CLONE_CASE) $(PNR_RUN) -log $(CLONE_CASE)/$$stage.log flow/$$stage.tcl > /dev/null 2>&1 \
+	        || { tail -20 $(CLONE_CASE)/$$stage.log; exit 1; }; \
+	done
+	@grep -E '^clone: ' $(CLONE_CASE)/global_place.log
+	@grep -q -E '^clone: .*, [1-9][0-9]* cloned' $(CLONE_CASE)/global_place.log \
+	    || { echo "flow_copied_gates: nothing cloned"; exit 1; }
+	@$(MAKE) -s --no-print-directory check-fanout PLACED_DEF=$(CLONE_CASE)/detail_place.def
+	@BUILD=$(CLONE_CASE) $(EQUIV_RUN) $(CLONE_CASE)/detail_place.def
+	@GOOD_DEF=$(CLONE_CASE)/detail_place.def BAD_DEF=$(CLONE_CASE)/wrong_clone.def \
+	    $(OPENROAD_RUN) tests/cases/flow_wrong_clone.tcl > $(CLONE_CASE)/wrong_clone.log 2>&1 \
+	    || { echo "flow_wrong_clone: no bad input"; exit 1; }
+	@mkdir -p $(CLONE_CASE)/wrong
+	@if BUILD=$(CLONE_CASE)/wrong $(EQUIV_RUN) $(CLONE_CASE)/wrong_clone.def > $(CLONE_CASE)/wrong_clone.out 2>&1; then \
+	    echo "flow_wrong_clone: equiv passed a wrong copy"; exit 1; \
+	fi
+	@grep -q -E 'register copies: exit 1' $(CLONE_CASE)/wrong_clone.out \
+	    || { echo "flow_wrong_clone: equiv failed otherwise"; exit 1; }
+	@echo "flow_wrong_clone: equiv fails as expected"
+
+test-checks: test-power-sources test-clone
+
+.PHONY: test-power-sources test-clone
 
 # ------------------------------------------------------------------------------
 # Continuous integration

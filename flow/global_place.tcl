@@ -18,4 +18,6 @@ check_supply_pins
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 
+source flow/clone.tcl
+
 save_stage global_place
