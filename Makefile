@@ -104,7 +104,7 @@ $(BUILD)/floorplan.sum:    $(BUILD)/synth.v         flow/floorplan.tcl    $(FLOW
 $(BUILD)/pdn.sum:          $(BUILD)/floorplan.odb   flow/pdn.tcl          $(FLOW_COMMON) FORCE ; $(write_sum)
 $(BUILD)/taps.sum:         $(BUILD)/pdn.odb         flow/taps.tcl         $(FLOW_COMMON) FORCE ; $(write_sum)
 $(BUILD)/scan_swap.sum:    $(BUILD)/taps.odb        flow/scan_swap.tcl    $(FLOW_COMMON) FORCE ; $(write_sum)
-$(BUILD)/global_place.sum: $(BUILD)/scan_swap.odb   flow/global_place.tcl $(FLOW_COMMON) FORCE ; $(write_sum)
+$(BUILD)/global_place.sum: $(BUILD)/scan_swap.odb   flow/global_place.tcl flow/clone.tcl $(FLOW_COMMON) FORCE ; $(write_sum)
 $(BUILD)/scan_stitch.sum:  $(BUILD)/global_place.odb flow/scan_stitch.tcl $(FLOW_COMMON) FORCE ; $(write_sum)
 $(BUILD)/detail_place.sum: $(BUILD)/scan_stitch.odb flow/detail_place.tcl $(FLOW_COMMON) FORCE ; $(write_sum)
 $(BUILD)/cts.sum:          $(BUILD)/detail_place.odb flow/cts.tcl        $(FLOW_COMMON) FORCE ; $(write_sum)
@@ -288,10 +288,20 @@ test-sim-checks:
 # Sign-off
 # ------------------------------------------------------------------------------
 
+# The IR feed points in signoff/tnr.toml are generated from the power grid of a build. make signoff stops before the
+# long stages where the committed ones no longer fit that grid.
+power-sources: $(BUILD)/pdn.odb
+	python3 scripts/power_sources.py $(BUILD)/pdn.def signoff/tnr.toml
+
+check-power-sources: $(BUILD)/pdn.odb
+	python3 scripts/power_sources.py --check $(BUILD)/pdn.def signoff/tnr.toml
+
+.PHONY: power-sources check-power-sources
+
 # Every stage to the GDS and the views, then sign-off and the project's own checks on the final layout. Each part
 # runs whatever the others gave, and the target fails where any part failed. SIGNOFF_ARGS=--record renews
 # runs/signoff.csv.
-signoff: $(BUILD)/tnr.gds $(VIEWS)
+signoff: check-power-sources $(BUILD)/tnr.gds $(VIEWS)
 	@status=0; \
 	$(SIGNOFF) run -j $(THREADS) signoff/tnr.toml -D build=$(BUILD) --out $(BUILD)/signoff $(SIGNOFF_ARGS) \
 	    > $(BUILD)/signoff.log 2>&1 || status=1; \
@@ -363,6 +373,55 @@ test-clock-check: $(VIEWS)
 	@echo "flow_late_port_clock: check-clock fails as expected"
 
 .PHONY: test-checks test-clock-check
+
+# Feed points left from an outline one M8 pitch lower and one M7 pitch narrower than the build's
+test-power-sources: $(BUILD)/pdn.odb
+	@mkdir -p $(BUILD)/cases
+	@python3 tests/cases/power_stale_sources.py $(BUILD)/pdn.def signoff/tnr.toml $(BUILD)/cases/power_stale_sources.toml
+	@if python3 scripts/power_sources.py --check $(BUILD)/pdn.def $(BUILD)/cases/power_stale_sources.toml \
+	        > $(BUILD)/cases/power_stale_sources.out 2>&1; then \
+	    echo "power_stale_sources: check-power-sources passed a stale block"; exit 1; \
+	fi
+	@grep -E '^FAIL power sources' $(BUILD)/cases/power_stale_sources.out \
+	    || { echo "power_stale_sources: check-power-sources failed otherwise"; exit 1; }
+	@echo "power_stale_sources: check-power-sources fails as expected"
+
+# The clone pass on a netlist with a register over 24 sinks: the fanout check fails before placement and passes
+# after it, and the placed netlist with its register copies is proved equal to the RTL. A copy that loads another
+# D must then fail the proof.
+CLONE_CASE := $(BUILD)/cases/flow_copied_gates
+
+test-clone: $(BUILD)/detail_place.odb
+	@rm -rf $(CLONE_CASE); mkdir -p $(CLONE_CASE)
+	@GOOD_BUILD=$(BUILD) CASE_BUILD=$(CLONE_CASE) $(PNR_RUN) -log $(CLONE_CASE)/case.log tests/cases/flow_copied_gates.tcl \
+	    > /dev/null 2>&1 || { tail -5 $(CLONE_CASE)/case.log; echo "flow_copied_gates: no bad input"; exit 1; }
+	@if $(MAKE) --no-print-directory check-fanout PLACED_DEF=$(CLONE_CASE)/scan_swap.def > $(CLONE_CASE)/before.out 2>&1; then \
+	    echo "flow_copied_gates: check-fanout passed the bad input"; exit 1; \
+	fi
+	@grep -E '^over 24' $(CLONE_CASE)/before.out || { echo "flow_copied_gates: check-fanout failed otherwise"; exit 1; }
+	@for stage in global_place scan_stitch detail_place; do \
+	    BUILD=$(CLONE_CASE) $(PNR_RUN) -log $(CLONE_CASE)/$$stage.log flow/$$stage.tcl > /dev/null 2>&1 \
+	        || { tail -20 $(CLONE_CASE)/$$stage.log; exit 1; }; \
+	done
+	@grep -E '^clone: ' $(CLONE_CASE)/global_place.log
+	@grep -q -E '^clone: .*, [1-9][0-9]* cloned' $(CLONE_CASE)/global_place.log \
+	    || { echo "flow_copied_gates: nothing cloned"; exit 1; }
+	@$(MAKE) -s --no-print-directory check-fanout PLACED_DEF=$(CLONE_CASE)/detail_place.def
+	@BUILD=$(CLONE_CASE) $(EQUIV_RUN) $(CLONE_CASE)/detail_place.def
+	@GOOD_DEF=$(CLONE_CASE)/detail_place.def BAD_DEF=$(CLONE_CASE)/wrong_clone.def \
+	    $(OPENROAD_RUN) tests/cases/flow_wrong_clone.tcl > $(CLONE_CASE)/wrong_clone.log 2>&1 \
+	    || { echo "flow_wrong_clone: no bad input"; exit 1; }
+	@mkdir -p $(CLONE_CASE)/wrong
+	@if BUILD=$(CLONE_CASE)/wrong $(EQUIV_RUN) $(CLONE_CASE)/wrong_clone.def > $(CLONE_CASE)/wrong_clone.out 2>&1; then \
+	    echo "flow_wrong_clone: equiv passed a wrong copy"; exit 1; \
+	fi
+	@grep -q -E 'register copies: exit 1' $(CLONE_CASE)/wrong_clone.out \
+	    || { echo "flow_wrong_clone: equiv failed otherwise"; exit 1; }
+	@echo "flow_wrong_clone: equiv fails as expected"
+
+test-checks: test-power-sources test-clone
+
+.PHONY: test-power-sources test-clone
 
 # ------------------------------------------------------------------------------
 # Bench at four units
