@@ -30,10 +30,13 @@ them through the fabric and the model, and writes the vectors read by
 history of a frame is the model's output of the frame before, and its windows
 are the search bytes of that output. The first frame of a sequence gets history
 with VALID clear (random other bits, or all zeros in the workload) and windows
-from the scene one time step earlier. The wide run is the exception: its only
+from the scene one time step earlier. The wide run is an exception: its only
 frame gets an earlier picture of the scene as history, with VALID set and a
-random P, so that the full update arithmetic runs across 480 blocks. The files
-of a run are listed below.
+random P, so that the full update arithmetic runs across 480 blocks. The first
+six frames of the small run are another: each is a sequence of one block, with
+an earlier picture as history (VALID set, P from 64 to 1023) and as window, so
+that the fabric can send them without waiting for any output. The files of a
+run are listed below.
 
 ==================  ======  =====================================================
 File                Width   Contents, one line each
@@ -47,7 +50,7 @@ RUN.out.hex         64      expected output words
 RUN.blocks.hex      32      expected winner of each block (for messages only)
 ==================  ======  =====================================================
 
-The vectors are rebuilt by ``python3 tests/cases/gen_cases.py`` in about 18 s.
+The vectors are rebuilt by ``python3 tests/cases/gen_cases.py`` in about 11 s.
 They take about 7.8 MB in all, 4.3 MB of it for the wide run.
 
 2 Sources and fabric model
@@ -59,9 +62,9 @@ is low. The fabric offers the window of block (bx, by) of a frame only after
 the previous frame's blocks in rows by-1 to by+1 and columns bx-1 to bx+1
 (clamped to that frame's size) have been output, because it builds them from
 that output. History step j carries columns j-1 and j, so it is offered only
-when the fabric could build both. Stalls and pauses are set per run, and a run
+when the fabric could build both. Stalls and pauses are set per run. A run
 can hold a frame's first window until a given number of cycles after the
-frame's first pixel.
+frame's first pixel, and can hold the pixel source until it releases it.
 
 A frame is opened after the frame before it has taken its first beat, and after
 the commit of its own configuration where that changes. Its registers are
@@ -119,9 +122,13 @@ APB bounded                                        ``pready`` within 24 ``pclk``
 Progress                                           no run goes 4000 cycles without a beat or    spec 4.2
                                                    word while work is owed, and no run lasts
                                                    past 400 us
-STATUS at the end                                  CONFIGURED 1, BUSY 0, IDLE 1 and FRAMES      interface 4
-                                                   equal to the frames output since the last
-                                                   core reset
+Frames in flight                                   the first beat of frame f, on any port,      spec 7.2,
+                                                   only once frame f-4 has output its last      interface 3
+                                                   word, counted before the cycle; frames
+                                                   dropped by a core reset do not count
+STATUS at the end                                  CONFIGURED 1, BUSY 0, IDLE 1, and STARTED    interface 4
+                                                   and FRAMES equal to the frames output since
+                                                   the last core reset
 =================================================  ===========================================  ============
 
 The ports do not show when a read is issued, so the bench infers it from the
@@ -131,6 +138,13 @@ t or earlier exactly when 45 of its words were out before cycle t. The input
 buffer and history bank checks use this rule with no margin. The search reads
 are not seen at all, so the window buffer check uses the shortest time in which
 the search of block k-2 can run once its window is in.
+
+Only the history input can meet the limit of four frames in flight. A block's
+first pixel waits for the last read of the block three before it, and its first
+window beat for the 64th pixel of the block before it, so by then every frame
+four back has been output. The bench counts the cycles in which a beat is
+offered and refused for a frame that would be the fifth, and prints the count at
+the end of every run.
 
 The runs with every source always valid (workload and wide, and the workload
 run at four units) add the checks below.
@@ -187,9 +201,15 @@ drain      one 3 x 2 frame then nothing, until every word is out, and       4.2,
            frame whose first window is held until 200 cycles after its
            first pixel while its pixels keep coming; the frame before must
            be fully output before that window is taken
-small      three 2 x 2 frames, two 1 x 1, one 2 x 1 and one 1 x 2, each     4.2               R1
-           next frame's first window waiting for the previous frame's last
-           block
+small      six 1 x 1 frames, each committed before its first beat with its  4.2, 7.2,         R1, R3
+           own c, ``d_thr`` and ``sad_thr`` (REJECT in every other one),    interface 3, 4
+           with the pixel source held from the start until frame 4 has
+           waited 300 cycles, so that frames 0 to 3 take their snapshots
+           on the history input before any output; while frame 4 waits,
+           six STATUS reads must show STARTED 4 and FRAMES 0, and frame 4
+           must have offered a beat; then three 2 x 2 frames, two 1 x 1,
+           one 2 x 1 and one 1 x 2, each next frame's first window waiting
+           for the previous frame's last block
 commit     a commit replaced by a second before the first frame; a commit   6.5, 7.1, 7.2,    F5, G5, R3
            in the last block row of a 4 x 2 frame changing c, both          interface 3
            thresholds and the size to 1 x 3, followed at once by a THRESH
@@ -399,6 +419,9 @@ Where the specification leaves a choice, the bench takes the reading below.
   status crossing are never shown.
 - ``rst_n`` has no minimum high time, so it may be released and pulled low
   again before the core has sent its first status snapshot.
+- A frame is in flight from its first accepted beat until its last word has
+  been in ``out_data``. A fifth frame's first beat in the same cycle as that
+  last word is counted as too early.
 
 6 Results
 =========
@@ -407,7 +430,7 @@ The runs were made on the eight-unit RTL in Verilator 5.046 (``--binary
 --timing``), from a zero start, from all ones (``+verilator+rand+reset+1``) and
 from a random start state (``+verilator+rand+reset+2``, seeds 1 to 3), in the
 four-state simulator, and through sign-off's bench check. Every run passed in
-each, as the table below shows. The twelve runs of ``design.json`` take 3.1 s
+each, as the table below shows. The twelve runs of ``design.json`` take 4.3 s
 together in sign-off's bench check.
 
 =========  ==========  ==========  ==========  ==============================================
@@ -418,15 +441,22 @@ workload   pass        pass        pass        ``FIGURE block_cycles 64``, every
 stalls     pass        pass        pass        seeds 1 to 5 from a zero start
 drain      pass        pass        pass        late window taken 201 cycles after the first
                                                pixel, the frame before fully out
-small      pass        pass        pass
+small      pass        pass        pass        frame 4 refused for 605 cycles, first beat 2
+                                               cycles after frame 0's last word
 commit     pass        pass        pass        frame changes 69, 141, 189 and 197 cycles
 resets     pass        pass        pass        seeds 1 and 2
 corners    pass        pass        pass
 bankhold   pass        pass        pass        refill up to 4 columns ahead of the output
 apbbusy    pass        pass        pass
 search     pass        pass        pass
-wide       pass        pass        pass        every interval 64, 1.3 s, the longest run
+wide       pass        pass        pass        every interval 64, 1.5 s, the longest run
 =========  ==========  ==========  ==========  ==============================================
+
+In the small run frames 0 to 3 start on the history input, and frame 4's first
+history beat is refused from its first offer until frame 0's last word is out.
+STATUS reads 0x0000_0401 in all six reads of the wait. In the four-state
+simulator the wait is 639 cycles, and the first beat again follows frame 0's
+last word by 2 cycles.
 
 In the commit run the update takes the first 1 x 3 block 69 cycles after the
 last block of the 4 x 2 frame, so the last 13 pixels of one frame and the first
@@ -437,9 +467,9 @@ and thresholds. The other frame changes of that run wait for the fabric.
 and frame changes of 112 cycles. Every other run also passed on the four-unit
 build in Verilator, with ``+ad_per_col=4``.
 
-The bench was seen to fail on bad inputs, each made on a copy of the bench or
-the vectors outside the repository. The table below gives the first error of
-each.
+The bench was seen to fail on bad inputs, each made on a copy of the bench, the
+vectors or the RTL outside the repository. The table below gives the first error
+of each.
 
 ==================================================  ==================================================
 Bad input                                           First error
@@ -460,7 +490,16 @@ the two halves of every history beat swapped        frame 1 block 18 word 0 diff
 the eight-unit build run with ``+ad_per_col=4``     block intervals inside a frame from 64 to 64
                                                     cycles, expected 112
 ``make workload-4`` on an eight-unit build          exit 1, FIGURE block_cycles 64
+the sequencer's snapshot room forced true (small)   frame 4 started on the history input while frame
+                                                    0 has 0 of 64 words out, a fifth frame in flight
 ==================================================  ==================================================
+
+With the snapshot room forced true, the run also reads STATUS 0x0000_0501
+(STARTED 5) in every read of the wait, and frame 0's words differ from the
+model because frame 4's snapshot has replaced its own. The RTL's own assertion
+on the snapshot count stops that build one cycle after the bench's first error,
+so the run was repeated with assertions left out to see the bench's checks
+alone.
 
 6.1 Mutants
 -----------
@@ -468,7 +507,8 @@ the eight-unit build run with ``+ad_per_col=4``     block intervals inside a fra
 The sign-off mutant check draws 30 mutants over the whole RTL and 20 more in its
 control logic. Its score on the four-unit RTL, before and after the search run,
 the power-up STATUS reads and the c d^2 sweep were added, and on the eight-unit
-RTL with the present bench, is given in the table below.
+RTL before the fifth-frame case was added to the small run, is given in the
+table below. The check has not been run since that case was added.
 
 =========  ===============  ===============  ===============  =====
 Draw       Four, before     Four, after      Eight            Bar
@@ -515,8 +555,9 @@ open condition inverted               not been analysed yet.
 
 The scan ports are held idle (``scan_en`` low) and ``scan_out`` is not checked.
 ``out_data`` and ``prdata`` are not checked outside valid and ready cycles,
-because the interface leaves them free there. The fifth-frame limit of
-specification 7.2 is not reached by any run. Frames higher than 10 blocks are
+because the interface leaves them free there. The fifth-frame limit is reached
+only in the small run, on the history input while the pixel source is held
+back, and no other run is refused a snapshot. Frames higher than 10 blocks are
 not played, so the largest heights are checked only as stored register values.
 The search reads are not seen at the ports, so the release of a window buffer
 and a current-NIR bank is checked only against the shortest search.

@@ -398,8 +398,23 @@ def drain():
 
 def small():
     run = Run("small", 4)
+    rng = run.rng
+
+    # one-block frames, each on history of its own and with its own c and thresholds
+    config = Config(width=1, height=1)
+    scene = Scene(rng, step=(1, -2))
+    settings = ((40, 6, 0), (120, 3, 1), (200, 9, 0), (255, 2, 1), (90, 5, 0), (160, 4, 1))
+    for n, (c, d_thr, reject) in enumerate(settings):
+        run.start_segment()
+        earlier = scene.picture(config, 2 * n)
+        current = scene.picture(config, 2 * n + 1)
+        sad = run.search_only(config, current, earlier)[0]
+        history = [[make_history(word, rng.randrange(64, 1024), FLAG_VALID) for word in row] for row in earlier]
+        run.frame(merged(size(1, 1), noise(16, 32, c), thresholds(d_thr, sad - reject)), current,
+                  window_picture=earlier, history_picture=history)
+
     run.start_segment()
-    scene = Scene(run.rng, step=(2, 2))
+    scene = Scene(rng, step=(2, 2))
     sequence(run, scene, merged(size(2, 2), BASE), 3)
     sequence(run, scene, size(1, 1), 2, start=4)
     sequence(run, scene, size(2, 1), 1, start=7)
