@@ -225,6 +225,13 @@ check-clock:
 
 .PHONY: equiv check-floorplan check-fanout check-stages check-slvt checks check-clock
 
+# Hold buffers of the final layout by the endpoint class they serve
+hold-table:
+	LAYOUT_DEF=$(ROUTED_DEF) $(OPENROAD_RUN) scripts/hold_table.tcl > $(BUILD)/hold_table.log 2>&1; \
+	    status=$$?; sed -n '/^hold buffers of/,$$p' $(BUILD)/hold_table.log; exit $$status
+
+.PHONY: hold-table
+
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------

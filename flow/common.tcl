@@ -53,9 +53,11 @@ set clock_buffers     {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 set clock_max_skew    40
 set setup_margin      10
 
-# Sign-off times each corner in a session of its own and read the input port paths up to 7 ps worse than the
-# repair's two-corner view, so hold is repaired to 12 ps.
-set hold_margin       12
+# In sessions of one corner on the routed layout, the flow's own extraction read hold at most 3 ps better than
+# sign-off at the endpoints within 10 ps of failing, and at most 5.2 ps better at any endpoint (SRAM inputs at FF).
+set hold_margin       5
+set hold_corners      {fast typical slow}
+set hold_rounds       3
 set eco_rounds        3
 
 # ------------------------------------------------------------------------------
@@ -251,14 +253,163 @@ proc return_spare_slvt {} {
 }
 
 # ------------------------------------------------------------------------------
-# Hold with the scan paths
+# Hold, one corner a session
 # ------------------------------------------------------------------------------
 
-# The functional constraints hold scan_en low, and the timer then drops the hold checks at the scan inputs of the
-# flops, which sign-off still makes. Hold is therefore repaired once more with scan_en free, which also covers the
-# shift mode, since its clocks differ from the functional ones only in period.
-proc repair_scan_hold {} {
-    unset_case_analysis [get_ports scan_en]
+# The port budgets count from the register nearest the mean clock arrival of the corners loaded, with the wires known
+# when the constraints are read. With SS and FF in one session, or with the constraints read before the parasitics,
+# another register is taken and the input paths at FF read up to 11 ps better than in sign-off, which times each
+# corner alone and reads its parasitics first. Hold is therefore judged and repaired in a session of each corner,
+# run as a process of its own on a script written to the build folder.
+proc corner_session {name corner database parasitics commands {settings {}}} {
+    file mkdir $::build/hold
+    set script $::build/hold/$name.tcl
+    set result $::build/hold/$name.result
+    file delete $result
+    set handle [open $script w]
+    puts $handle "source flow/common.tcl"
+    puts $handle [list set ::session $name]
+    dict for {key value} $settings { puts $handle [list set ::$key $value] }
+    puts $handle [list open_corner $corner $database $parasitics]
+    puts $handle $commands
+    close $handle
+
+    set log $::build/hold/$name.log
+    if {[catch {exec [info nameofexecutable] -no_init -no_splash -exit -log $log $script >& /dev/null}]} {
+        error "hold: session $name failed, see $log"
+    }
+    if {![file exists $result]} { error "hold: session $name left no figures, see $log" }
+    set handle [open $result]
+    set figures [read $handle]
+    close $handle
+    puts "$name: [join [lmap {key value} $figures { list $key $value }] {, }]"
+    return $figures
+}
+
+# The parasitics are in place before the constraints are read, as in sign-off, and are given once more after them,
+# since a net keeps the reduced model of the first arrival that the constraints ask for and set_load would not reach it.
+proc open_corner {corner database parasitics} {
+    set ::corner   $corner
+    set ::database $database
+    read_timing_views [list $corner]
+    read_db $database
+    source $::env(KIT_RC)
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+    set_wire_rc -clock -layer M5
+    set_dont_use [concat $::env(DONT_USE_CELLS) $::slvt_cells]
+    set ::clock_tree_built 1
+    if {$parasitics eq "placement"} {
+        estimate_parasitics -placement
+        read_constraints
+        set_propagated_clock [all_clocks]
+        estimate_parasitics -placement
+    } else {
+        set spef $::build/hold/$::session.spef
+        extract_parasitics -ext_model_file $::env(KIT_RCX)
+        write_spef $spef
+        read_spef $spef
+        read_constraints
+        set_propagated_clock [all_clocks]
+        read_spef $spef
+        file delete $spef
+    }
+}
+
+proc record_figure {key value} {
+    set handle [open $::build/hold/$::session.result a]
+    puts $handle [list $key $value]
+    close $handle
+}
+
+proc hold_misses {} {
+    llength [find_timing_paths -path_delay min -group_path_count 1000000 -slack_max [expr {$::hold_margin - 1e-3}]]
+}
+
+proc hold_buffers {} {
+    lmap cell [get_cells -quiet hold*] { get_full_name $cell }
+}
+
+# Hold buffers that a repair added, by name, to be weighed one by one
+proc repair_hold {} {
+    set before [dict create]
+    foreach name [hold_buffers] { dict set before $name 1 }
     repair_timing -hold -hold_margin $::hold_margin
-    set_case_analysis 0 [get_ports scan_en]
+    lmap name [hold_buffers] { if {[dict exists $before $name]} continue; set name }
+}
+
+proc electrical_violations {} {
+    tee -quiet -variable limits {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+    regexp -all -line {VIOLATED} $limits
+}
+
+proc record_timing {prefix} {
+    record_figure ${prefix}hold [format %.1f [worst_slack -min]]
+    record_figure ${prefix}misses [hold_misses]
+    record_figure ${prefix}setup [format %.1f [worst_slack -max]]
+}
+
+proc report_hold_paths {stage} {
+    report_checks -path_delay min -group_path_count 10 -format end -digits 1 > $::build/reports/${stage}_hold_$::corner.rpt
+}
+
+proc save_work {} {
+    write_db $::database
+    write_def [file rootname $::database].def
+}
+
+# ------------------------------------------------------------------------------
+# Hold buffers without a cause
+# ------------------------------------------------------------------------------
+
+# Hold slack that stays at a buffer's output once the buffer is taken out, counting its slower edge. A buffer on
+# paths that no hold check ends (scan_en under its case analysis) keeps an infinite slack.
+proc spare_hold {cell} {
+    set input  [get_pins -of_objects $cell -filter "direction == input"]
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    set slack  [get_property $output slack_min]
+    if {$slack == Inf} { return $slack }
+    set delay 0
+    foreach edge {rise fall} {
+        set delay [expr {max($delay, [get_property $output arrival_min_$edge] - [get_property $input arrival_min_$edge])}]
+    }
+    expr {$slack - $delay}
+}
+
+# Each candidate, most spare slack first, is taken out where the slack it leaves still meets the margin. The timer
+# follows every removal, so buffers in series are judged against each other. remove_buffers is given one cell at a
+# time, since an empty argument would strip every buffer in the design, the clock trees included.
+proc remove_spare_hold_buffers {candidates} {
+    set ranked {}
+    foreach name $candidates {
+        set cell [get_cells -quiet $name]
+        if {$cell ne ""} { lappend ranked [list [spare_hold $cell] $name] }
+    }
+    set removed {}
+    foreach entry [lsort -real -decreasing -index 0 $ranked] {
+        set name [lindex $entry 1]
+        set cell [get_cells $name]
+        if {[spare_hold $cell] < $::hold_margin} continue
+        remove_buffers $cell
+        if {[get_cells -quiet $name] eq ""} { lappend removed $name }
+    }
+    return $removed
+}
+
+# The first corner tries every hold buffer and each later one the buffers that the corner before could spare, from
+# its list.
+proc trim_hold_buffers {previous} {
+    if {$previous eq ""} {
+        set candidates [hold_buffers]
+    } else {
+        set handle [open $previous]
+        set candidates [read $handle]
+        close $handle
+    }
+    set removed [remove_spare_hold_buffers $candidates]
+    set handle [open $::build/hold/$::session.list w]
+    puts $handle $removed
+    close $handle
+    record_figure candidates [llength $candidates]
+    record_figure removed [llength $removed]
+    return $removed
 }

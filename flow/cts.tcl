@@ -8,7 +8,8 @@
 # Each is then hung on a buffer of its own, driven from the input of the leaf buffer nearest its clock pin, so that
 # it is clocked with the registers around it. The port registers of the west, south and east edges are sinks of the
 # same balanced tree, which keeps them within its skew of the mean arrival. SLVT stays barred from the tree, since
-# LVT meets the 350 ps of insertion. pclk gets a tree of its own the same way.
+# LVT meets the 350 ps of insertion. pclk gets a tree of its own the same way. Setup is repaired with SS and FF
+# loaded together, and hold last, at each corner in a session of its own.
 
 source flow/common.tcl
 open_stage detail_place 1 $timing_corners
@@ -114,14 +115,16 @@ dict for {name net_name} $srams {
 # Constraints behind the tree
 # ------------------------------------------------------------------------------
 
-# Port budgets count from the registers' mean clock arrival once the tree stands, so the constraints are read again.
+# Port budgets count from the registers' mean clock arrival once the tree stands, so the constraints are read again,
+# with the wires estimated first as sign-off has them.
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
-# Repair
+# Setup repair
 # ------------------------------------------------------------------------------
 
 # scan_en, constant in the functional mode, keeps its buffer tree only under the fanout limit.
@@ -133,8 +136,6 @@ repair_timing -setup -setup_margin $setup_margin
 return_spare_slvt
 set_dont_use [concat $::env(DONT_USE_CELLS) $slvt_cells]
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-repair_scan_hold
 
 detailed_placement
 check_placement
@@ -143,7 +144,7 @@ check_supply_pins
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
-# Reports
+# Clock and setup reports
 # ------------------------------------------------------------------------------
 
 file mkdir $build/reports
@@ -153,10 +154,65 @@ foreach corner $timing_corners {
     report_clock_latency -scenes $corner -digits 1
 }
 report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
 report_tns -digits 1
 report_checks -path_delay max -group_path_count 10 -format end -digits 1 > $report
-report_checks -path_delay min -group_path_count 10 -format end -digits 1 >> $report
-report_design_area
 
-save_stage cts
+# ------------------------------------------------------------------------------
+# Hold repair, one corner a session
+# ------------------------------------------------------------------------------
+
+# Each pass repairs what FF, TT and SS find in turn, each session on the database that the one before it saved:
+# endpoints under the hold margin, and slew, load or fanout, which a repair at FF alone can break at SS. The first
+# pass is followed by the removal of hold buffers without a cause, and the passes go on until one finds nothing.
+file mkdir $build/hold
+set work $build/hold/cts.odb
+write_db $work
+write_def [file rootname $work].def
+
+for {set round 1} {$round <= $hold_rounds} {incr round} {
+    set violations 0
+    foreach corner $hold_corners {
+        set figures [corner_session cts_${corner}_$round $corner $work placement {
+            record_timing ""
+            set electrical [electrical_violations]
+            record_figure electrical $electrical
+            if {[hold_misses] > 0 || $electrical > 0} {
+                if {$electrical > 0} { repair_design }
+                record_figure inserted [llength [repair_hold]]
+                detailed_placement
+                check_placement
+                record_timing after_
+                save_work
+            }
+            report_hold_paths cts
+        }]
+        incr violations [expr {[dict get $figures misses] + [dict get $figures electrical]}]
+    }
+    if {$violations == 0} break
+
+    # Buffers that FF can spare are tried at TT, and those that TT can spare too at SS, which takes them out. Taking
+    # out fewer buffers only leaves more delay, so the corners before keep their margin.
+    if {$round == 1} {
+        set previous ""
+        foreach corner $hold_corners {
+            set last [expr {$corner eq [lindex $hold_corners end]}]
+            corner_session cts_trim_$corner $corner $work placement {
+                trim_hold_buffers $::previous
+                if {$::last} {
+                    check_placement
+                    record_timing ""
+                    save_work
+                }
+            } [list previous $previous last $last]
+            set previous $build/hold/cts_trim_$corner.list
+        }
+    }
+}
+if {$violations > 0} { puts "hold: $violations violations found in the last of $hold_rounds passes" }
+
+# ------------------------------------------------------------------------------
+# Stage database
+# ------------------------------------------------------------------------------
+
+file rename -force $work $build/cts.odb
+file rename -force [file rootname $work].def $build/cts.def

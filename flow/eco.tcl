@@ -3,53 +3,82 @@
 # ==============================================================================
 
 source flow/common.tcl
-set ::clock_tree_built 1
-open_stage route 1 $timing_corners
-set_propagated_clock [all_clocks]
-
-file mkdir $build/reports
+file mkdir $build/reports $build/hold
 
 # ------------------------------------------------------------------------------
-# Violations on extracted wires
+# Rounds, one corner a session
 # ------------------------------------------------------------------------------
 
-proc count_violations {} {
-    extract_parasitics -for_timing -ext_model_file $::env(KIT_RCX)
-    set setup [worst_slack -max]
-    unset_case_analysis [get_ports scan_en]
-    set hold  [worst_slack -min]
-    set_case_analysis 0 [get_ports scan_en]
-    tee -quiet -variable limits {report_check_types -max_slew -max_capacitance -max_fanout -violators}
-    set electrical [regexp -all -line {VIOLATED} $limits]
-    puts [format "violations: setup %.1f ps, hold %.1f ps, %d slew, load or fanout" $setup $hold $electrical]
-    expr {$setup < 0 || $hold < 0 || $electrical > 0}
-}
+# Each round extracts the routed block at FF, TT and SS in turn, each in a session of its own, and repairs what that
+# corner finds: hold under the margin, setup, and slew, load or fanout. Of the hold buffers that a repair adds, those
+# that the corner can spare are taken out again before routing, and the corners after it judge the rest. A repair
+# routes the changed nets again and saves the database, which the next session extracts afresh, since the router's
+# patches live only until the next extraction. The rounds end when none of the three finds anything.
+set work $build/hold/eco.odb
+file copy -force $build/route.odb $work
+file copy -force $build/route.def [file rootname $work].def
 
-# The router's patches live only until the next extraction, so each round saves the final files before the next
-# count, and the routed files go on unchanged when there is nothing to repair. Hold at the SRAM inputs moves by
-# up to 20 ps between the repair's estimates and extraction, so a round can leave a few ends for the next.
-file copy -force $build/route.odb $build/final.odb
-file copy -force $build/route.def $build/final.def
-
-set round 0
-while {[count_violations]} {
-    incr round
-    if {$round > $eco_rounds} {
-        puts "eco: violations left after $eco_rounds rounds"
-        break
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+    set violations 0
+    foreach corner $hold_corners {
+        set figures [corner_session eco_${corner}_$round $corner $work extracted {
+            record_timing ""
+            set electrical [electrical_violations]
+            set setup [worst_slack -max]
+            record_figure electrical $electrical
+            if {[hold_misses] > 0 || $setup < 0 || $electrical > 0} {
+                remove_fillers
+                global_route -start_incremental
+                if {$electrical > 0} { repair_design }
+                if {$setup < 0} { repair_timing -setup -setup_margin 0 }
+                set added [repair_hold]
+                record_figure inserted [llength $added]
+                record_figure removed [llength [remove_spare_hold_buffers $added]]
+                detailed_placement
+                global_route -end_incremental
+                route_and_fill eco_drc.rpt
+                save_work
+            }
+            report_hold_paths eco
+        }]
+        set violations [expr {$violations + [dict get $figures misses] + [dict get $figures electrical]}]
+        if {[dict get $figures setup] < 0} { incr violations }
     }
-    puts "eco: round $round"
 
-    remove_fillers
-    global_route -start_incremental
-    set_dont_use [concat $::env(DONT_USE_CELLS) $slvt_cells]
-    repair_design
-    repair_timing -setup -setup_margin 0
-    repair_timing -hold -hold_margin $hold_margin
-    repair_scan_hold
-    detailed_placement
-    global_route -end_incremental
+    # The hold buffers that extraction has made redundant are taken out once, as in the clock-tree stage, and the
+    # next round checks the result.
+    if {$round == 1} {
+        set previous ""
+        foreach corner $hold_corners {
+            set last [expr {$corner eq [lindex $hold_corners end]}]
+            set figures [corner_session eco_trim_$corner $corner $work extracted {
+                if {$::last} {
+                    remove_fillers
+                    global_route -start_incremental
+                }
+                trim_hold_buffers $::previous
+                if {$::last} {
+                    detailed_placement
+                    global_route -end_incremental
+                    route_and_fill eco_drc.rpt
+                    save_work
+                }
+            } [list previous $previous last $last]]
+            set previous $build/hold/eco_trim_$corner.list
+        }
+        if {[dict get $figures removed] > 0} continue
+    }
+    if {$violations == 0} break
+}
+if {$violations > 0} { puts "eco: violations left after $eco_rounds rounds" }
 
-    route_and_fill eco_drc.rpt
-    save_stage final
+# ------------------------------------------------------------------------------
+# Final database
+# ------------------------------------------------------------------------------
+
+# The work files keep the time of the routed database where nothing was repaired, and make would then run this stage
+# again.
+foreach suffix {odb def} {
+    file rename -force [file rootname $work].$suffix $build/final.$suffix
+    file mtime $build/final.$suffix [clock seconds]
 }
