@@ -220,7 +220,7 @@ check-clock:
 	@status=0; for corner in $(CLOCK_CORNERS); do \
 	    ROUTED_DEF=$(ROUTED_DEF) SPEF=$(BUILD)/views/tnr_$$corner.spef CLOCK_CORNER=$$corner \
 	        $(OPENROAD_RUN) scripts/check_clock.tcl > $(BUILD)/check_clock_$$corner.log 2>&1 || status=1; \
-	    grep -E '^(ok|FAIL) |^clk at|clock check|Error' $(BUILD)/check_clock_$$corner.log; \
+	    grep -E '^(ok|FAIL|info) |^clk at|clock check|Error' $(BUILD)/check_clock_$$corner.log; \
 	done; exit $$status
 
 .PHONY: equiv check-floorplan check-fanout check-stages check-slvt checks check-clock

@@ -84,8 +84,11 @@ if {$corner in {SS FF}} {
     judge "skew" [expr {$late - $early}] $max_skew ""
     judge "port registers from mean" $port_gap $max_port_gap "[dict size $port_registers] registers, worst $port_worst"
 }
+# The slew limit of the specification is at TT; the other corners are reported beside it.
 if {$corner eq "TT"} {
     judge "clock pin slew" $pin_slew $max_pin_slew $slew_worst
+} else {
+    puts [format "info %s %-26s %7.1f ps (limit at TT)  %s" $corner "clock pin slew" $pin_slew $slew_worst]
 }
 puts "clock check $corner: $failures failed"
 exit [expr {$failures > 0}]
