@@ -88,6 +88,33 @@ dash marks a figure that the run's stage does not give.
      - none
      - 0
      - 5,346
+   * - r08
+     - ebef99e (scratch)
+     - sign-off, first pass at eight units
+     - +39.3
+     - 0
+     - +13.5
+     - none
+     - 0
+     - 6,084 (30,592 cells synthesized)
+   * - r09
+     - d689b22
+     - sign-off, hold by corner (four units)
+     - +67.4
+     - 0
+     - +3.9
+     - none
+     - 0
+     - 5,170
+   * - r10
+     - 22aae77
+     - sign-off, eight units
+     - +47.3
+     - 0
+     - +4.9
+     - none
+     - 0
+     - 5,846 (30,502 cells synthesized, 34,333 placed)
 
 2 Records
 =========
@@ -101,3 +128,6 @@ Each run that decided something has a record of its own:
 - ``r05_port_hold_margin.rst``
 - ``r06_signoff.rst``
 - ``r07_clean_rebuild.rst``
+- ``r08_eight_units.rst``
+- ``r09_hold_by_corner.rst``
+- ``r10_signoff_eight_units.rst``
