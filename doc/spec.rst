@@ -406,25 +406,30 @@ its own copy of K or 1024 - K, which keeps every register within 24 sinks.
 
 The stages are listed in the table below. Each figure is the worst path into
 the stage after placement at SS and 889 ps, with ideal clocks and the 5%
-derate, launch included. Stage 1 rests on the macro's typical view, so its
-figure is an estimate. Stages 2 to 14 also carry the base word and the errors
-in ``s<k>_chan`` and the flags in ``s<k>_first`` and ``s<k>_motion``.
+derate, launch included, from the stage script on the placed layout of run
+r10. Stage 1 rests on the macro's typical view, so its figure is an estimate.
+The stage script covers stages 1 to 16; the figure of stage 17 is from the
+four-unit layout of run r06. Every stage also carries the bit that selects its
+block's parameter copy (``s<k>_copy``), and stages 2 to 14 carry the base word
+and the errors in ``s<k>_chan`` and the flags in ``s<k>_first`` and
+``s<k>_motion``.
 
 =====  =====================================  =====================================================  =======
 Stage  Registers                              Contents                                               SS (ps)
 =====  =====================================  =====================================================  =======
-1      ``s1_base``, ``s1_nir_or``             word select, x_h = z when VALID is clear, NIR terms    623
-2      ``s2_d_abs``, ``s2_noise``             e_ch, d, abs d, MOTION, forcing of Pp, R rows to two   683
-3      ``s3_square``, ``s3_noise_low``        rows of d^2 to two, bits 10:0 of R's sum               678
-4      ``s4_dsq``, ``s4_r``                   d^2, bits 20:11 of R's sum and saturation              682
-5      ``s5_var_sum``, ``s5_r3``              rows of c d^2 + 256 P to two, 3R                       643
-6      ``s6_var_low``                         bits 11:0 of c d^2 + 256 P                             654
-7      ``s7_pp``                              bits 27:12 and saturation, Pp                          669
-8      ``s8_s``, ``s8_s3``, ``s8_even``       S, 3S, which of S, 2S and 3S end in two zero bits      603
-9-13   ``s9_rem`` to ``s13_rem``              one radix-4 digit of 1024 Pp / S each                  675-683
-14     ``s14_gain_low`` to ``s14_keep_high``  rounding, two copies of K and 1024 - K per product     671
-15     ``s15_product``                        rows of K e_ch + 512 and (1024 - K) Pp + 512 to three  653
-16     ``s16_step``, ``s16_p``                last row level, products, bits 23:10, and P'           599
+1      ``s1_base``, ``s1_nir_or``, ``s1_a``   word select, x_h = z when VALID is clear, NIR terms,   729
+                                              the block's copy of a, b, ``d_thr`` and REJECT
+2      ``s2_d_abs``, ``s2_noise``             e_ch, d, abs d, MOTION, forcing of Pp, R rows to two   647
+3      ``s3_square``, ``s3_noise_low``        rows of d^2 to two, bits 10:0 of R's sum               664
+4      ``s4_dsq``, ``s4_r``, ``s4_c``         d^2, bits 20:11 of R's sum and saturation, copy of c   702
+5      ``s5_var_sum``, ``s5_r3``              rows of c d^2 + 256 P to two, 3R                       645
+6      ``s6_var_low``                         bits 11:0 of c d^2 + 256 P                             661
+7      ``s7_pp``                              bits 27:12 and saturation, Pp                          677
+8      ``s8_s``, ``s8_s3``, ``s8_even``       S, 3S, which of S, 2S and 3S end in two zero bits      614
+9-13   ``s9_rem`` to ``s13_rem``              one radix-4 digit of 1024 Pp / S each                  662-696
+14     ``s14_gain_low`` to ``s14_keep_high``  rounding, two copies of K and 1024 - K per product     686
+15     ``s15_product``                        rows of K e_ch + 512 and (1024 - K) Pp + 512 to three  675
+16     ``s16_step``, ``s16_p``                last row level, products, bits 23:10, and P'           600
 17     ``out_data``                           y_ch = x_h.ch + step, output word                      657
 =====  =====================================  =====================================================  =======
 
@@ -572,11 +577,13 @@ enable off while ``scan_en`` is high. Shift runs at 100 MHz on both clocks.
 ---------------------
 
 The design was first planned at about 48,000 placed cells. The first full-size
-synthesis gave 23,702 cells and placement 28,061 standard cells before the
-clock tree, and eight units a column would add only about 4,000 (see the run
-log). The planned size is therefore corrected to about 32,000 placed cells
-after the clock tree and repair, with ``AD_PER_COL`` = 4. The sign-off ceiling
-of 96,000 cells is unchanged.
+synthesis gave 23,702 cells at four absolute-difference units a column and
+about 27,700 estimated at eight, so ``AD_PER_COL`` was set to 8, the value of
+its range nearest the plan. Synthesis at eight units gives 30,512 cells, and
+the routed layout holds 34,333 placed cells with the clock tree, hold
+buffers and repair, without taps and fillers. The planned size is therefore
+corrected to about 34,000 placed cells. The design is neither padded nor
+cut to the plan, and the sign-off ceiling of 96,000 cells is unchanged.
 
 The outline follows from the synthesized netlist at the floorplan, as shown in
 the table below.
@@ -584,12 +591,12 @@ the table below.
 =================================  =====================================
 Item                               Value
 =================================  =====================================
-Standard-cell area (synthesized)   3,963 um2
+Standard-cell area (synthesized)   4,804 um2
 Macro area                         8 x 361.2 + 2 x 1,556.1 = 6,001 um2
 Starting utilization               53%
-Core area                          (3,963 + 6,001) / 0.53 = 18,800 um2
-Core, 1.5:1                        167.8 x 112.0 um
-Die (2.16 um margin)               172.1 x 116.3 um
+Core area                          (4,804 + 6,001) / 0.53 = 20,388 um2
+Core, 1.5:1                        174.8 x 116.6 um
+Die (2.16 um margin)               179.1 x 121.0 um
 =================================  =====================================
 
 10.2 Macros
@@ -637,6 +644,14 @@ macros the M5 and M6 straps are denser (2.16 and 2.7 um), because the history
 bank cluster draws about 6.9 W/mm2 against about 2.5 W/mm2 for the block. M8
 and M9 are left to the top. Signals route on M2 to M7 and clocks on M4 to M7.
 
+The grid was checked again at eight units, where the update runs in every
+cycle. The block draws 83.1 mW at TT on the workload (80.0 mW at four units),
+of which 61.7 mW is the SRAMs' budget, so the logic's share grew by about 3 mW
+and the macro clusters still set the grid. With the feed points that the top's
+M8 straps give on the new outline (``scripts/power_sources.py``, integration
+notes section 1.2), the static drop is 1.48% on VDD and 1.53% on VSS (run r10),
+half the 3% limit, so the pitches stand.
+
 10.5 Clock plan
 ---------------
 
@@ -656,10 +671,15 @@ the input of the leaf buffer nearest its clock pin, so that it is clocked with
 the registers around it.
 
 After the tree, the constraints are read again so that the port budgets count
-from the mean arrival, and setup and hold are repaired at SS and FF together.
-Hold is repaired once more with ``scan_en`` free, since sign-off times the scan
-inputs of the flops in both modes. The targets and the results on the final
-layout (extracted, one corner a session) are given in the table below.
+from the mean arrival, and setup is repaired at SS and FF together. Hold is
+repaired in one session per corner (FF, TT, SS), each with that corner's
+libraries and parasitics loaded before the constraints, because the register
+that the port budgets count from depends on the corners loaded, and a session
+with two corners read port paths about 10 ps better than sign-off does. Only
+endpoints under a 5 ps margin are repaired, and every hold buffer whose removal
+leaves 5 ps at all three corners is removed again. The ECO stage repeats this on
+the routed layout with extracted parasitics. The targets and the results on the
+final layout (extracted, one corner a session) are given in the table below.
 
 ================================  ===========  ============  ============
 Item                              Target       SS            FF
