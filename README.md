@@ -3,58 +3,67 @@
 Astilbe-TNR is the motion-compensated temporal noise reducer of a dual-sensor
 (RGB plus NIR) camera SoC's main 4K stream. It takes the current frame in 8x8
 blocks, searches each block's motion against the previous frame's NIR over 17
-by 7 offsets, and blends every pixel with the compensated history by a
-per-pixel Kalman gain, one 64-bit history word per cycle. It is one flat ASAP7
-hard macro with ten SRAMs, on a 1.125 GHz core clock and a 200 MHz APB clock.
+by 7 offsets with eight absolute-difference units a column, and blends every
+pixel with the compensated history by a per-pixel Kalman gain, one 64-bit
+history word per cycle and one block per 64 cycles. It is one flat ASAP7 hard
+macro with ten SRAMs, on a 1.125 GHz core clock and a 200 MHz APB clock.
 
 ![Routed layout](doc/tnr_routed.png)
 
-The block is **signed off**: run r06 gave `SIGNOFF PASS` (28 checks passed,
-five not applicable) on the routed layout of the RTL of commit 10979e6, with
-the flow of commit a313df0, and the project's own checks passed on the same
-layout. Run r07 rebuilt the same layout byte for byte from a clean checkout
-of commit a313df0 and passed again. The SRAMs have only a typical timing view and no layout in the kit, so
-every figure that rests on them is an estimate (section 5).
+The block at eight units is **not signed off yet**. Run r10 (commit 22aae77)
+passed 28 sign-off checks with five not applicable, and every project check;
+its one failure is `record`, which still compares with the figures of the
+four-unit design that r06 signed off. The renewed record and a clean-checkout
+run are the next step. The SRAMs have only a typical timing view and no layout
+in the kit, so every figure that rests on them is an estimate.
 
 ## Targets and results
 
-Every figure below names its run. Run r06 used the RTL of commit 10979e6 and
-the flow as committed in a313df0; r07 repeated it from a clean checkout of
-a313df0 with the same figures.
+Every figure below names its run. Run r10 used the RTL of commit ebef99e and
+the flow of commit 22aae77.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Throughput | one block per 112 cycles | 112, every interval, across rows and frames | r06, bench `test=workload` (FIGURE block_cycles) |
-| Bit-exact output | against the model | 12 of 12 bench runs, RTL and both netlists | r06, sign-off bench and gatesim |
-| Latency | constant, at most 20 cycles | 18 cycles, held by an assertion | r06, assertion in `tnr_update` over every bench run |
-| Setup, `clk` at SS | 889 ps, 5% OCV, 27 ps uncertainty | +68.0 ps worst slack, TNS 0 (estimate) | r06, sign-off slack |
-| Hold at SS and FF, both modes | 10 ps uncertainty | +4.8 ps worst slack (estimate) | r06, sign-off slack |
-| Clock insertion | at most 350 ps at SS and FF | 200.8 ps SS, 124.0 ps FF | r06, `scripts/check_clock.tcl` |
-| Clock skew | at most 80 ps at SS and FF | 21.8 ps SS, 18.9 ps FF | r06, `scripts/check_clock.tcl` |
-| Port registers from the mean | within 30 ps (sign-off: 44 ps) | 8.8 ps SS, 6.9 ps FF | r06, `scripts/check_clock.tcl` |
-| Clock pin slew at TT | at most 60 ps | 32.5 ps | r06, `scripts/check_clock.tcl` |
-| Fanout in search and update | at most 24 sinks | 23 | r06, `scripts/check_fanout.tcl` |
-| Update stage balance | within 180 ps | 85 ps (slowest s15, 684.5 ps) | r06, `scripts/check_stages.tcl` |
-| SLVT share | at most 25% of cells | 0% | r06, `scripts/check_slvt.py` |
-| Starting utilization | 53% | 53.0% | r06, `scripts/check_floorplan.tcl` |
-| Outline | 1.5:1, wide side horizontal | core 170.0 x 113.1 um, die 174.4 x 117.5 um | r06, sign-off placement |
-| IR drop | at most 3% per rail | 1.75% VDD, 1.27% VSS at 80.0 mW (TT) | r06, sign-off ir |
-| DRC, LVS, routing | clean | 0 markers, LVS pass, 0 router violations | r06, sign-off decks and routing |
-| Scan | full scan, 16 chains | 15 `clk` chains of 507 to 508 flops and one `pclk` chain of 250 | r06, `scripts/check_scan.tcl` |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | r06, sign-off mutants |
-| Coverage | 90% of lines and branches | 100% and 100% | r06, sign-off coverage |
-| Cells | planned about 48,000, corrected to about 32,000 | 26,767 synthesized, 32,950 placed | runs r01, r06 |
+| Throughput | one block per 64 cycles at eight units | 64, every interval inside frames and across rows; frame changes 92 cycles (limit 128) | r10, bench `test=workload` (FIGURE block_cycles) |
+| Bit-exact output | against the model | 12 of 12 bench runs, RTL and both netlists | r10, sign-off bench and gatesim |
+| Latency | constant, at most 20 cycles | 18 cycles, held by an assertion | r10, assertion in `tnr_update` over every bench run |
+| Setup, `clk` at SS | 889 ps, 5% OCV, 27 ps uncertainty | +47.3 ps worst slack, TNS 0 (estimate) | r10, sign-off slack |
+| Hold at SS and FF, both modes | 10 ps uncertainty | +4.9 ps worst slack (estimate) | r10, sign-off slack |
+| Clock insertion | at most 350 ps at SS and FF | 209.8 ps SS, 125.2 ps FF | r10, `scripts/check_clock.tcl` |
+| Clock skew | at most 80 ps at SS and FF | 24.1 ps SS, 15.0 ps FF | r10, `scripts/check_clock.tcl` |
+| Port registers from the mean | within 30 ps (sign-off: 44 ps) | 15.5 ps SS, 9.0 ps FF | r10, `scripts/check_clock.tcl` |
+| Clock pin slew | at most 60 ps at TT | 27.7 ps TT (38.7 SS, 22.8 FF) | r10, `scripts/check_clock.tcl` |
+| Fanout in search and update | at most 24 sinks after placement | 20, no clone needed | r10, `scripts/check_fanout.tcl`, clone pass |
+| Update stage balance | within 180 ps | 107 ps (slowest s11, 718.7 ps) | r10, `scripts/check_stages.tcl` |
+| SLVT share | at most 25% of cells | 0.03% (11 cells) | r10, `scripts/check_slvt.py` |
+| Starting utilization | 53% | 53.0% | r10, `scripts/check_floorplan.tcl` |
+| Outline | 1.5:1, wide side horizontal | core 174.8 x 116.6 um, die 179.1 x 121.0 um | r10, sign-off placement |
+| IR drop | at most 3% per rail | 1.48% VDD, 1.53% VSS at 83.1 mW (TT) | r10, sign-off ir |
+| DRC, LVS, routing | clean | 0 markers, LVS pass, 0 router violations | r10, sign-off decks and routing |
+| Scan | full scan, 16 chains | 15 `clk` chains of 547 to 548 flops and one `pclk` chain of 258, each shifted through | r10, `scripts/check_scan.tcl`, `make scan-shift` |
+| Control outputs after reset | never unknown | known from the third edge into each reset, RTL and netlist | r10, `make four-state` |
+| Hold buffers | with a cause | 1,307 (3.8% of cells), against 4,526 with the old margin | r10, `make hold-table` |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | r10, sign-off mutants |
+| Coverage | 90% of lines and branches | 99.8% and 99.7% | r10, sign-off coverage |
+| Cells | planned about 48,000, corrected to about 34,000 | 30,502 synthesized, 34,333 placed | r10 |
 
 ## Status
 
-RTL freeze: the RTL is frozen at commit 10979e6. From there on an RTL change
-needs a reason from a report, a review or a failing test.
+RTL freeze: the RTL is frozen at commit ebef99e, the eight-unit design. From
+there on an RTL change needs a reason from a report, a review or a failing
+test.
 
-Closed: everything in the table above. Nothing is pending, so `signoff/pending`
-does not exist.
+Closed: everything in the table above, with the renewed record still to run.
+`signoff/pending` does not exist, because nothing but the stale record fails.
 
 Open and not checked:
 
+- Four mutants survive (listed in `doc/verification.rst` and run r10): the
+  status hold-off length, a commit taken one clk cycle late, a bank compare in
+  the search that is believed redundant, and the history input's next-frame
+  room check, whose run was tightened after r10.
+- The status lag bound in the interface is derived from the synchronizer
+  stages; no run times it.
 - The SRAMs are black boxes in the GDS, so DRC and LVS check only their pins
   and the metal around them. Their timing is the kit's typical view with a 10%
   derate at every corner.
@@ -62,7 +71,8 @@ Open and not checked:
   SPEF files are the same.
 - The timing models leave out the crossing bounds, which are exceptions with
   `-to`.
-- `AD_PER_COL` = 8 is rejected at elaboration (specification, section 5.2).
+- `AD_PER_COL` = 4 builds and runs the workload at 112 cycles (`make
+  workload-4`), outside sign-off.
 
 ## Use
 
@@ -77,7 +87,11 @@ the tools listed in [tools/README.rst](tools/README.rst). The test command is
 | `make signoff` | every stage to GDS and the hand-off views, then the full sign-off run and the project's own checks |
 | `make views` | LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC |
 | `make checks` | the project's fanout, stage, SLVT, floorplan and scan checks (`make check-clock` for the clock figures on the final layout) |
-| `make test-checks` | each of the project's checks seen to fail on a spoiled layout |
+| `make scan-shift`, `make four-state` | the scan shift simulation through every chain, and the four-state run after reset, on the final netlist |
+| `make hold-table` | hold buffers of the final layout by endpoint class |
+| `make power-sources` | the IR feed points in `signoff/tnr.toml`, generated from the power grid |
+| `make workload-4` | the workload run at four units a column, outside sign-off |
+| `make test-checks`, `make test-sim-checks` | each of the project's checks seen to fail on a spoiled input |
 
 The block is one flat level, so its timing is already flat.
 
