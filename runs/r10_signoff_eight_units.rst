@@ -84,9 +84,9 @@ Four mutants survived, and the bars were met with them:
   takes a commit one clk cycle later. The specification does not fix the
   crossing's latency to the cycle, so no port check tells the two apart.
 - ``tnr_search``, the bank compare of a row completing in the current cycle
-  stuck: a search only waits for rows of the receive block, whose bytes are the
-  only ones being written, so the compare never decides. Believed equivalent by
-  this reasoning, not proved.
+  stuck at bank 0: a search of bank 1 then misses a row that completes in the
+  current cycle and reads it one cycle later. The winner still comes before the
+  rotation, which has four cycles of margin, so no port shows it.
 - ``tnr_sequencer``, the room term of the history input's next-frame check
   inverted: the fifth-frame case of the ``small`` run offered the fifth frame's
   first history beat only long after the previous frame's last one, so the one
