@@ -60,8 +60,9 @@ Open and not checked:
 
 - Four mutants survive (listed in `doc/verification.rst` and run r10): the
   status hold-off length, a commit taken one clk cycle late, a bank compare in
-  the search that is believed redundant, and the history input's next-frame
-  room check, whose run was tightened after r10.
+  the search whose loss delays some reads by a cycle inside the search's
+  margin, and the history input's next-frame room check, whose run was
+  tightened after r10.
 - The status lag bound in the interface is derived from the synchronizer
   stages; no run times it.
 - The SRAMs are black boxes in the GDS, so DRC and LVS check only their pins
