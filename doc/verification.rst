@@ -201,15 +201,17 @@ drain      one 3 x 2 frame then nothing, until every word is out, and       4.2,
            frame whose first window is held until 200 cycles after its
            first pixel while its pixels keep coming; the frame before must
            be fully output before that window is taken
-small      six 1 x 1 frames, each committed before its first beat with its  4.2, 7.2,         R1, R3
-           own c, ``d_thr`` and ``sad_thr`` (REJECT in every other one),    interface 3, 4
-           with the pixel source held from the start until frame 4 has
-           waited 300 cycles, so that frames 0 to 3 take their snapshots
-           on the history input before any output; while frame 4 waits,
-           six STATUS reads must show STARTED 4 and FRAMES 0, and frame 4
-           must have offered a beat; then three 2 x 2 frames, two 1 x 1,
-           one 2 x 1 and one 1 x 2, each next frame's first window waiting
-           for the previous frame's last block
+small      six 1 x 1 frames on history of their own (REJECT in every        4.2, 7.2,         R1, R3
+           other one), with the pixel source held from the start until 300  interface 3, 4
+           cycles after frame 4's first history beat, so that frames 0 to
+           3 take their snapshots on the history input before any output;
+           each frame but frame 4 is committed before its first beat with
+           its own c, ``d_thr`` and ``sad_thr``, and frame 4 keeps the
+           registers of frame 3, so its first history beat must be offered
+           in the cycle after frame 3's last; while frame 4 waits, six
+           STATUS reads must show STARTED 4 and FRAMES 0; then three 2 x 2
+           frames, two 1 x 1, one 2 x 1 and one 1 x 2, each next frame's
+           first window waiting for the previous frame's last block
 commit     a commit replaced by a second before the first frame; a commit   6.5, 7.1, 7.2,    F5, G5, R3
            in the last block row of a 4 x 2 frame changing c, both          interface 3
            thresholds and the size to 1 x 3, followed at once by a THRESH
@@ -430,8 +432,8 @@ The runs were made on the eight-unit RTL in Verilator 5.046 (``--binary
 --timing``), from a zero start, from all ones (``+verilator+rand+reset+1``) and
 from a random start state (``+verilator+rand+reset+2``, seeds 1 to 3), in the
 four-state simulator, and through sign-off's bench check. Every run passed in
-each, as the table below shows. The twelve runs of ``design.json`` take 4.3 s
-together in sign-off's bench check.
+each, as the table below shows. The twelve runs of ``design.json`` take 3.8 to
+4.7 s together in sign-off's bench check.
 
 =========  ==========  ==========  ==========  ==============================================
 Run        Zero start  Random      Four-state  Note
@@ -441,8 +443,9 @@ workload   pass        pass        pass        ``FIGURE block_cycles 64``, every
 stalls     pass        pass        pass        seeds 1 to 5 from a zero start
 drain      pass        pass        pass        late window taken 201 cycles after the first
                                                pixel, the frame before fully out
-small      pass        pass        pass        frame 4 refused for 605 cycles, first beat 2
-                                               cycles after frame 0's last word
+small      pass        pass        pass        frame 4 refused for 606 cycles from the cycle
+                                               after frame 3's last history beat, first beat
+                                               2 cycles after frame 0's last word
 commit     pass        pass        pass        frame changes 69, 141, 189 and 197 cycles
 resets     pass        pass        pass        seeds 1 and 2
 corners    pass        pass        pass
@@ -452,11 +455,18 @@ search     pass        pass        pass
 wide       pass        pass        pass        every interval 64, 1.5 s, the longest run
 =========  ==========  ==========  ==========  ==============================================
 
-In the small run frames 0 to 3 start on the history input, and frame 4's first
-history beat is refused from its first offer until frame 0's last word is out.
-STATUS reads 0x0000_0401 in all six reads of the wait. In the four-state
-simulator the wait is 639 cycles, and the first beat again follows frame 0's
-last word by 2 cycles.
+In the small run frames 0 to 3 start on the history input. Frame 4 needs no
+commit, so its first history beat is offered in cycle 979, the cycle after frame
+3's last beat, and is refused from then until frame 0's last word is out. STATUS
+reads 0x0000_0401 in all six reads of the wait. In the four-state simulator the
+offer again follows frame 3's last beat by one cycle, the wait is 640 cycles,
+and the first beat follows frame 0's last word by 2 cycles.
+
+Once frame 4 was made to follow frame 3 in this way, every run was repeated in
+Verilator from a zero start and from all ones, and the small run also from a
+random start (seeds 1 to 3) and in the four-state simulator. All of them passed.
+The other runs were not repeated from a random start or in the four-state
+simulator, since the bench changed for them only in what it records.
 
 In the commit run the update takes the first 1 x 3 block 69 cycles after the
 last block of the 4 x 2 frame, so the last 13 pixels of one frame and the first
@@ -492,6 +502,11 @@ the eight-unit build run with ``+ad_per_col=4``     block intervals inside a fra
 ``make workload-4`` on an eight-unit build          exit 1, FIGURE block_cycles 64
 the sequencer's snapshot room forced true (small)   frame 4 started on the history input while frame
                                                     0 has 0 of 64 words out, a fifth frame in flight
+the sequencer's open condition for the history      frame 4 started on the history input while frame
+input's next frame inverted (small)                 0 has 0 of 64 words out, a fifth frame in flight
+frame 4 committed with registers of its own         frame 4 first offered a history beat in cycle
+(small)                                             1070 and frame 3 took its last in cycle 978,
+                                                    expected the next cycle
 ==================================================  ==================================================
 
 With the snapshot room forced true, the run also reads STATUS 0x0000_0501
@@ -499,7 +514,11 @@ With the snapshot room forced true, the run also reads STATUS 0x0000_0501
 model because frame 4's snapshot has replaced its own. The RTL's own assertion
 on the snapshot count stops that build one cycle after the bench's first error,
 so the run was repeated with assertions left out to see the bench's checks
-alone.
+alone. The inverted open condition was built with assertions left out, as the
+mutant check builds it, and fails in the same way. Its first error falls in the
+cycle after frame 3's last history beat, and only the small run fails. The last
+bad input is the small run's former vectors, in which frame 4 is committed with
+its own registers and its first beat comes 92 cycles after frame 3's last.
 
 6.1 Mutants
 -----------
@@ -546,8 +565,11 @@ match stuck at 0 (two mutants)        whose pixels are still arriving. Without i
                                       search waits longer, and its winner is still
                                       ready before the rotation in every run, so no
                                       output and no interval changes.
-``tnr_sequencer``, history frame      No output of any run changes. This survivor has
-open condition inverted               not been analysed yet.
+``tnr_sequencer``, history frame      The ready for the cycle after a frame's last
+open condition inverted               history beat was never used, because no run
+                                      offered the next frame's first beat in that
+                                      cycle. The small run now does, and fails on this
+                                      change (section 6).
 ====================================  ================================================
 
 7 Not covered

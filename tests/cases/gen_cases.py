@@ -251,10 +251,11 @@ class Run:
         self.previous = None
         self.registers = None
 
-    def start_segment(self):
+    def start_segment(self, keep_registers=False):
         self.segment += 1
         self.previous = None
-        self.registers = None
+        if not keep_registers:
+            self.registers = None
 
     def frame(self, writes, current, window_picture=None, history_picture=None, invalid_share=0.0):
         """Add a frame. writes: register offset to written value, applied to the
@@ -401,17 +402,21 @@ def small():
     rng = run.rng
 
     # one-block frames, each on history of its own and with its own c and thresholds
+    # except frame 4, which keeps the registers of frame 3 and so needs no commit
     config = Config(width=1, height=1)
     scene = Scene(rng, step=(1, -2))
-    settings = ((40, 6, 0), (120, 3, 1), (200, 9, 0), (255, 2, 1), (90, 5, 0), (160, 4, 1))
-    for n, (c, d_thr, reject) in enumerate(settings):
-        run.start_segment()
+    settings = ((40, 6, 0), (120, 3, 1), (200, 9, 0), (255, 2, 1), None, (160, 4, 1))
+    for n, setting in enumerate(settings):
+        run.start_segment(keep_registers=setting is None)
         earlier = scene.picture(config, 2 * n)
         current = scene.picture(config, 2 * n + 1)
         sad = run.search_only(config, current, earlier)[0]
         history = [[make_history(word, rng.randrange(64, 1024), FLAG_VALID) for word in row] for row in earlier]
-        run.frame(merged(size(1, 1), noise(16, 32, c), thresholds(d_thr, sad - reject)), current,
-                  window_picture=earlier, history_picture=history)
+        writes = {}
+        if setting:
+            c, d_thr, reject = setting
+            writes = merged(size(1, 1), noise(16, 32, c), thresholds(d_thr, sad - reject))
+        run.frame(writes, current, window_picture=earlier, history_picture=history)
 
     run.start_segment()
     scene = Scene(rng, step=(2, 2))
