@@ -526,15 +526,15 @@ its own registers and its first beat comes 92 cycles after frame 3's last.
 The sign-off mutant check draws 30 mutants over the whole RTL and 20 more in its
 control logic. Its score on the four-unit RTL, before and after the search run,
 the power-up STATUS reads and the c d^2 sweep were added, and on the eight-unit
-RTL before the fifth-frame case was added to the small run, is given in the
-table below. The check has not been run since that case was added.
+RTL before (run r10) and after (run r11) the fifth-frame case of the small run
+was tightened, is given in the table below.
 
-=========  ===============  ===============  ===============  =====
-Draw       Four, before     Four, after      Eight            Bar
-=========  ===============  ===============  ===============  =====
-all        23 of 30         28 of 30         28 of 30         26
-control    17 of 20         18 of 20         17 of 20         14
-=========  ===============  ===============  ===============  =====
+=========  ===============  ===============  ===============  ===============  =====
+Draw       Four, before     Four, after      Eight, r10       Eight, r11       Bar
+=========  ===============  ===============  ===============  ===============  =====
+all        23 of 30         28 of 30         28 of 30         28 of 30         26
+control    17 of 20         18 of 20         18 of 20         19 of 20         14
+=========  ===============  ===============  ===============  ===============  =====
 
 Before, the bench never made column dx = -4 or dx = +8 win with a SAD close to
 ``sad_thr``, nor dx = +1 win with a negative dy, so a wrong half-row sum, a wrong
@@ -546,7 +546,8 @@ c d^2 + 256 P adder, which shows only when bit 27 of the sum is set alone above
 bit 19, so that Pp must saturate on that bit.
 
 The survivors on the eight-unit RTL are given in the table below, with the
-reason each is hard to catch at the ports.
+reason each is hard to catch at the ports. The last row survived r10 and is
+caught from r11 on; the other three survive r11 and stand as listed misses.
 
 ====================================  ================================================
 Mutant                                Why it survives
@@ -561,7 +562,7 @@ hold-off counter stuck at 0           cycles instead of 15. The first status sna
 ``~ack_q`` inverted                   the request arrives. No latency of the commit
                                       crossing is specified, so the ports cannot tell.
 ``tnr_search``, row-ready bank        The term lets the search read a row of a block
-match stuck at 0 (two mutants)        whose pixels are still arriving. Without it the
+match stuck at 0                      whose pixels are still arriving. Without it the
                                       search waits longer, and its winner is still
                                       ready before the rotation in every run, so no
                                       output and no interval changes.

@@ -115,6 +115,15 @@ dash marks a figure that the run's stage does not give.
      - none
      - 0
      - 5,846 (30,502 cells synthesized, 34,333 placed)
+   * - r11
+     - d940f0a
+     - sign-off, clean checkout, record renewed
+     - +47.3
+     - 0
+     - +4.9
+     - none
+     - 0
+     - 5,846
 
 2 Records
 =========
@@ -131,3 +140,4 @@ Each run that decided something has a record of its own:
 - ``r08_eight_units.rst``
 - ``r09_hold_by_corner.rst``
 - ``r10_signoff_eight_units.rst``
+- ``r11_clean_signoff.rst``

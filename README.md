@@ -10,17 +10,18 @@ macro with ten SRAMs, on a 1.125 GHz core clock and a 200 MHz APB clock.
 
 ![Routed layout](doc/tnr_routed.png)
 
-The block at eight units is **not signed off yet**. Run r10 (commit 22aae77)
-passed 28 sign-off checks with five not applicable, and every project check;
-its one failure is `record`, which still compares with the figures of the
-four-unit design that r06 signed off. The renewed record and a clean-checkout
-run are the next step. The SRAMs have only a typical timing view and no layout
-in the kit, so every figure that rests on them is an estimate.
+The block is **signed off** at eight units: run r11, a `make signoff` from a
+clean checkout of commit d940f0a, gave `SIGNOFF PASS` (27 checks passed, the
+rest not applicable) and every project check passed, including the scan shift
+and four-state simulations. It rebuilt the layout of run r10 byte for byte and
+renewed `runs/signoff.csv`. The SRAMs have only a typical timing view and no
+layout in the kit, so every figure that rests on them is an estimate.
 
 ## Targets and results
 
 Every figure below names its run. Run r10 used the RTL of commit ebef99e and
-the flow of commit 22aae77.
+the flow of commit 22aae77; r11 repeated it from a clean checkout of d940f0a
+with the same layout and figures, and a tightened bench.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -43,8 +44,8 @@ the flow of commit 22aae77.
 | Scan | full scan, 16 chains | 15 `clk` chains of 547 to 548 flops and one `pclk` chain of 258, each shifted through | r10, `scripts/check_scan.tcl`, `make scan-shift` |
 | Control outputs after reset | never unknown | known from the third edge into each reset, RTL and netlist | r10, `make four-state` |
 | Hold buffers | with a cause | 1,307 (3.8% of cells), against 4,526 with the old margin | r10, `make hold-table` |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | r10, sign-off mutants |
-| Coverage | 90% of lines and branches | 99.8% and 99.7% | r10, sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | r11, sign-off mutants |
+| Coverage | 90% of lines and branches | 99.8% and 99.7% | r11, sign-off coverage |
 | Cells | planned about 48,000, corrected to about 34,000 | 30,502 synthesized, 34,333 placed | r10 |
 
 ## Status
@@ -53,16 +54,15 @@ RTL freeze: the RTL is frozen at commit ebef99e, the eight-unit design. From
 there on an RTL change needs a reason from a report, a review or a failing
 test.
 
-Closed: everything in the table above, with the renewed record still to run.
-`signoff/pending` does not exist, because nothing but the stale record fails.
+Closed: everything in the table above. Nothing is pending, so
+`signoff/pending` does not exist.
 
 Open and not checked:
 
-- Four mutants survive (listed in `doc/verification.rst` and run r10): the
-  status hold-off length, a commit taken one clk cycle late, a bank compare in
-  the search whose loss delays some reads by a cycle inside the search's
-  margin, and the history input's next-frame room check, whose run was
-  tightened after r10.
+- Three mutants survive, within the bars (listed in `doc/verification.rst`,
+  run r11): the status hold-off length, a commit taken one clk cycle late, and
+  a bank compare in the search whose loss delays some reads by a cycle inside
+  the search's margin.
 - The status lag bound in the interface is derived from the synchronizer
   stages; no run times it.
 - The SRAMs are black boxes in the GDS, so DRC and LVS check only their pins
