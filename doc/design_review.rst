@@ -225,7 +225,7 @@ below.
      - Software running frames back to back cannot tell which frame a commit reaches
      - high
      - STATUS.STARTED counts frames that have taken their snapshot, and the interface states when a commit applies (interface 4)
-     - commit
+     - every run (STARTED read at the end), small (STARTED 4 while the fifth frame waits), commit
    * - C5
      - The exact cycles of the ready outputs were not given
      - medium
