@@ -413,3 +413,16 @@ proc trim_hold_buffers {previous} {
     record_figure removed [llength $removed]
     return $removed
 }
+
+# Sessions of the trim at each corner in turn, each handed the list of the corner before and told whether it is the
+# last, which takes the buffers out. Returns the last session's figures.
+proc trim_in_sessions {stage database parasitics commands} {
+    set previous ""
+    foreach corner $::hold_corners {
+        set last [expr {$corner eq [lindex $::hold_corners end]}]
+        set figures [corner_session ${stage}_trim_$corner $corner $database $parasitics $commands \
+                         [list previous $previous last $last]]
+        set previous $::build/hold/${stage}_trim_$corner.list
+    }
+    return $figures
+}

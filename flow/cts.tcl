@@ -193,18 +193,13 @@ for {set round 1} {$round <= $hold_rounds} {incr round} {
     # Buffers that FF can spare are tried at TT, and those that TT can spare too at SS, which takes them out. Taking
     # out fewer buffers only leaves more delay, so the corners before keep their margin.
     if {$round == 1} {
-        set previous ""
-        foreach corner $hold_corners {
-            set last [expr {$corner eq [lindex $hold_corners end]}]
-            corner_session cts_trim_$corner $corner $work placement {
-                trim_hold_buffers $::previous
-                if {$::last} {
-                    check_placement
-                    record_timing ""
-                    save_work
-                }
-            } [list previous $previous last $last]
-            set previous $build/hold/cts_trim_$corner.list
+        trim_in_sessions cts $work placement {
+            trim_hold_buffers $::previous
+            if {$::last} {
+                check_placement
+                record_timing ""
+                save_work
+            }
         }
     }
 }

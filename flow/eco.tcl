@@ -48,24 +48,19 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     # The hold buffers that extraction has made redundant are taken out once, as in the clock-tree stage, and the
     # next round checks the result.
     if {$round == 1} {
-        set previous ""
-        foreach corner $hold_corners {
-            set last [expr {$corner eq [lindex $hold_corners end]}]
-            set figures [corner_session eco_trim_$corner $corner $work extracted {
-                if {$::last} {
-                    remove_fillers
-                    global_route -start_incremental
-                }
-                trim_hold_buffers $::previous
-                if {$::last} {
-                    detailed_placement
-                    global_route -end_incremental
-                    route_and_fill eco_drc.rpt
-                    save_work
-                }
-            } [list previous $previous last $last]]
-            set previous $build/hold/eco_trim_$corner.list
-        }
+        set figures [trim_in_sessions eco $work extracted {
+            if {$::last} {
+                remove_fillers
+                global_route -start_incremental
+            }
+            trim_hold_buffers $::previous
+            if {$::last} {
+                detailed_placement
+                global_route -end_incremental
+                route_and_fill eco_drc.rpt
+                save_work
+            }
+        }]
         if {[dict get $figures removed] > 0} continue
     }
     if {$violations == 0} break
