@@ -14,8 +14,10 @@ The block is **signed off** at eight units: run r11, a `make signoff` from a
 clean checkout of commit d940f0a, gave `SIGNOFF PASS` (27 checks passed, the
 rest not applicable) and every project check passed, including the scan shift
 and four-state simulations. It rebuilt the layout of run r10 byte for byte and
-renewed `runs/signoff.csv`. The SRAMs have only a typical timing view and no
-layout in the kit, so every figure that rests on them is an estimate.
+renewed `runs/signoff.csv`. Commit 3102e04 later changed only the structure of
+the clock-tree and ECO scripts, and a rebuild gave the same final DEF. The SRAMs
+have only a typical timing view and no layout in the kit, so every figure that
+rests on them is an estimate.
 
 ## Targets and results
 
