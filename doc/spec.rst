@@ -301,6 +301,24 @@ Cycle  Stage
 9      last pick, winner registered, ``srch_done``
 =====  ==========================================================
 
+5.4 Row hold
+------------
+
+A block row counts as in from the cycle in which its eighth search byte is
+written into the block's current-NIR bank, which is the cycle after the row's
+last pixel transfers at the block input. A search read of that row that is
+waiting for it is issued in the next cycle, in either bank. With the pixel of
+column 7 of row i transferred in cycle t, the waiting read of row i (first dy
+pass) is therefore issued in cycle t + 2, neither earlier nor later.
+
+At the search unit's boundary (``tnr_search``) the same rule reads as follows.
+When ``nir_wr_en`` presents byte 8i + 7 (``nir_wr_idx``) of bank b
+(``nir_wr_bank``) in cycle u, and the search of bank b is waiting to read block
+row i, ``win_rd_en`` is high in cycle u + 1 with ``win_rd_buf`` = b and
+``win_rd_row`` = i + dy + 3. A read of a row that was complete before cycle u
+never waits. The rule holds for both banks, because a row that is completing
+counts as in only for the bank that it is written into.
+
 6 Update arithmetic
 ===================
 
@@ -559,6 +577,32 @@ acknowledge synchronizer resets to 1 for that reason.
 
 The core sends a status snapshot continuously: CONFIGURED, IDLE and the frame
 count. The APB side shows the last snapshot received.
+
+The cycles of the two crossings are fixed as follows, counting rising edges of
+each clock, with the edges of the two clocks never taken as coincident. A
+request is seen by the receiving side at its second edge after the request
+rises, and the transfer is taken at the third.
+
+- Commit (``tnr_cfg_sync``). The ``pclk`` edge that samples the one-cycle
+  commit loads the holding register, and the next ``pclk`` edge raises the
+  request. The core takes the commit at the third ``clk`` edge after the
+  request rose. That edge loads the pending copy, sets CONFIGURED and raises the
+  acknowledge, so the commit is taken in the first ``clk`` cycle in which the
+  synchronized request reads high.
+- Status (``tnr_status_sync``). After the core logic leaves reset, no snapshot
+  is taken for 15 ``clk`` cycles. Counting from the first ``clk`` edge at which
+  the core logic is out of reset, the snapshot register is loaded at the 16th
+  edge if the returning acknowledge reads low by then, else at the first edge
+  after it does, and the request rises at the next edge. The ``pclk`` side shows
+  the snapshot from its third edge after the request rose.
+
+The hold-off keeps the snapshot register unchanged while a request that a core
+reset dropped can still be taken. The ``pclk`` side can take such a request up
+to three ``pclk`` edges after it fell, and one more ``pclk`` period is allowed
+for the unknown phase between the clocks, 20 ns at 200 MHz. The request falls
+when the core's reset asserts, at least 8 ``clk`` cycles (the minimum length of
+``rst_n``) before the core logic leaves it. 8 + 15 = 23 ``clk`` cycles (20.4
+ns) is the shortest sum that spans the 20 ns, so 15 is the shortest hold-off.
 
 9 Test
 ======
