@@ -17,8 +17,11 @@ file mkdir $build/reports
 # Without -allow_congestion the router stops on overflow, and so does the stage.
 global_route -congestion_report_file $build/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# Setup only. This session holds two corners and reads hold on port paths better than sign-off does, so hold is
+# read and repaired one corner a session in the ECO stage.
 report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
+report_tns -digits 1
 
 # ------------------------------------------------------------------------------
 # Antennas
