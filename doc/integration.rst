@@ -2,6 +2,11 @@
 Astilbe-TNR Integration
 ==========================================
 
+The block is the hard macro ``tnr``, one flat ASAP7 layout of 179.118 by
+120.960 um with ten SRAMs, on the core clock ``clk`` at 1.125 GHz and the APB
+clock ``pclk`` at 200 MHz. Run r11 signed off the layout of run r10, rebuilt
+byte for byte, and the layout figures below are of that layout.
+
 1 Power
 =======
 
@@ -11,8 +16,8 @@ Astilbe-TNR Integration
 The block has one supply, VDD, and its ground, VSS. Both are brought out as
 vertical M7 straps of 0.544 um at a pitch of 10.8 um across the whole core,
 VSS at 4.86 um and VDD at 10.26 um from the die's west edge, and from 2.15 um
-to 2.15 um below the die's north edge. The block uses no metal above M7, so M8
-and M9 are free for the top's grid.
+above the die's south edge to 2.15 um below its north edge. The block uses no
+metal above M7, so M8 and M9 are free for the top's grid.
 
 1.2 Feed points
 ---------------
@@ -26,27 +31,359 @@ sign-off uses for the block's static drop. They are generated from the
 power-grid layout by ``scripts/power_sources.py``, which holds the M8 pitch and
 offsets given here.
 
-1.3 Budget
-----------
+1.3 Drop budget
+---------------
 
-The block's power on the sign-off workload is 83.1 mW at TT, at the full
-``clk`` rate of 1.125 GHz (run r10). The requirement bounds the static drop to 3% of the
-supply on each rail, and because the drops of the block and the top add, that
-3% is shared between them. The block takes its drop from the M8 feed points
-down to the cell rails, and the rest is left to the top's M8 and M9 grid and
-its bumps. The figures are given in the table below.
+The requirement bounds the static drop to 3% of the supply on each rail. The
+drops of the block and of the top add, so the 3% is shared between the two
+levels, in the same way for VDD and VSS. The block takes two thirds (2.0% of
+the supply) and the top one third (1.0%). Between the bumps and the cells the
+top owns only the two thick upper layers, M8 and M9. The block owns the seven
+thinner ones with their via stacks down to the M1 rails, where most of the
+grid's resistance lies.
 
-=========================  ===================  ==================
-Item                       Share                Measured
-=========================  ===================  ==================
-Power, TT                                       83.1 mW
-Drop on VDD, block         1.75% of the supply  1.48%
-Drop on VSS, block         1.53% of the supply  1.53%
-Drop on VDD, top grid      1.25% of the supply  not part of the block
-Drop on VSS, top grid      1.47% of the supply  not part of the block
-=========================  ===================  ==================
+The block's drop from the feed points of section 1.2 to its cell rails is
+compared with its share in the table below. The figures are those of run r10
+on the sign-off workload, which draws 83.1 mW at TT at the full ``clk`` rate.
 
-The pitch of 21.6 um was chosen from this power. The block draws about 3.8
-W/mm2 on average, and the history banks draw more than the rest, so the grid
-over the macros is denser (section 10.4 of the specification). A top grid at a coarser pitch moves the feed points apart and must be checked
-against the 3% again.
+=====  =============  =============  ===========
+Rail   Block's share  Measured, r10  Margin
+=====  =============  =============  ===========
+VDD    2.0%           1.48%          0.52 points
+VSS    2.0%           1.53%          0.47 points
+=====  =============  =============  ===========
+
+The top must keep its own drop over the block within 1.0% of the supply on
+each rail, measured at the feed points of section 1.2. A top grid with other
+M8 straps gives other feed points, and the block's drop must then be checked
+against its share again.
+
+2 Pins
+======
+
+2.1 Outline and layers
+----------------------
+
+The abstract is a macro of class BLOCK, 179.118 by 120.960 um, with its origin
+at the die's south-west corner. The core lies 2.16 um inside each edge. The ten
+SRAMs stand where the specification places them (Astilbe-TNR Specification,
+section 10.2), with the history banks, which have the highest power density,
+at the south-east.
+
+The block uses M1 to M7, and the abstract obstructs these layers with the
+block's drawn shapes. M8 and M9 are left free for the top's power grid and for
+its signals over the block. The obstructions follow the shapes and do not cover
+each layer whole, so the abstract alone does not keep a router out of the gaps
+on M2 to M7. The top must route over the block on M8 and M9 only.
+
+2.2 Signal pins
+---------------
+
+Each interface is a group of pins on one stretch of one edge (Astilbe-TNR
+Specification, section 10.3), on two layers that alternate from pin to pin.
+Their positions in the layout of run r10 are given in the table below, as pin
+centres in um. They are counted from the die's south edge on the west and east
+edges, and from its west edge on the north and south edges.
+
+==================  =====  ======  ====  =================  ==========
+Group               Edge   Layers  Pins  Centres (um)       Mean pitch
+==================  =====  ======  ====  =================  ==========
+Block input         west   M4, M6    48  13.31 to 47.18     0.72 um
+Window refill       south  M5, M7   194  21.80 to 105.17    0.43 um
+History refill      south  M5, M7   130  124.28 to 176.78   0.41 um
+Output              east   M4, M6    65  84.49 to 118.52    0.53 um
+Test                north  M5, M7    33  29.20 to 80.03     1.59 um
+Clocks and resets   north  M5, M7     4  85.64 to 93.52     2.63 um
+APB                 north  M5, M7    81  98.70 to 159.08    0.75 um
+==================  =====  ======  ====  =================  ==========
+
+Each pin is snapped to a track of its layer, so a single spacing differs from
+the mean by up to one track pitch. M4 and M5 pins are 0.024 um wide and 0.084
+um deep, M6 and M7 pins 0.032 um wide and 0.070 um deep, and each pin touches
+the die edge.
+
+Within a group the pins run from south to north on the west and east edges,
+and from west to east on the north and south edges, in the order given below.
+Bus bits run from 0 upward, and the first pin of each group is on the lower
+layer.
+
+==================  ======================================================================
+Group               Order
+==================  ======================================================================
+Block input         ``in_valid``, ``in_ready``, ``in_pixel``
+Window refill       ``win_valid``, ``win_ready``, ``win_data``
+History refill      ``hist_valid``, ``hist_ready``, ``hist_data``
+Output              ``out_valid``, ``out_data``
+Test                ``scan_en``, ``scan_in``, ``scan_out``
+Clocks and resets   ``clk``, ``rst_n``, ``pclk``, ``presetn``
+APB                 ``psel``, ``penable``, ``pwrite``, ``paddr``, ``pwdata``, ``prdata``,
+                    ``pready``, ``pslverr``
+==================  ======================================================================
+
+3 Clocks
+========
+
+3.1 Clocks and modes
+--------------------
+
+``clk`` and ``pclk`` are asynchronous to each other, and both enter at the
+middle of the north edge. The block is timed in a functional mode and a scan
+shift mode, with the clocks given in the table below.
+
+=====  ==========  ==================  ==================  =================  ===========
+Clock  Mode        Period              Uncertainty, setup  Uncertainty, hold  Scan chains
+=====  ==========  ==================  ==================  =================  ===========
+clk    functional  889 ps (1.125 GHz)  27 ps               10 ps
+pclk   functional  5 ns (200 MHz)      150 ps              10 ps
+clk    shift       10 ns (100 MHz)     27 ps               10 ps              0 to 14
+pclk   shift       10 ns (100 MHz)     150 ps              10 ps              15
+=====  ==========  ==================  ==================  =================  ===========
+
+3.2 Insertion delay
+-------------------
+
+The ``clk`` tree was measured on the final layout with extracted parasitics,
+one corner a session, over the clock pins of its 8,214 registers. Clock gates
+and SRAMs, whose clock pins are leaves of the same tree, are left out. The
+figures are given in the table below. The specification's targets are in
+Astilbe-TNR Specification, section 10.5.
+
+=========================  ========  ============  ========
+Item                       SS        TT            FF
+=========================  ========  ============  ========
+Earliest register          185.7 ps  137.7 ps      110.2 ps
+Mean arrival               193.6 ps  143.4 ps      115.5 ps
+Latest register            209.8 ps  155.5 ps      125.2 ps
+Skew                       24.1 ps   17.8 ps       15.0 ps
+Port registers from mean   15.5 ps   not measured  9.0 ps
+Clock pin slew             38.7 ps   27.7 ps       22.8 ps
+=========================  ========  ============  ========
+
+The latest register, the skew at SS and FF, the port registers and the slew
+are given in the record of run r10. The earliest register and the mean are read
+from the clock check logs of run r11, whose other figures match that record,
+and the TT skew is the difference of the two TT latencies. The check judges the
+port registers at SS and FF only.
+
+The 437 registers behind the block input, refill and output ports are leaves of
+the same tree, within the figure above of the mean arrival. The port budgets
+count from the mean (section 5.1), so the top balances its tree against it. The
+top's registers at these ports should see the clock later than the block's
+``clk`` pin by the mean arrival, 193.6 ps at SS, 143.4 ps at TT and 115.5 ps at
+FF.
+
+The Liberty models include the insertion delay in their arcs, because they are
+written from the routed layout with propagated clocks, and they give the clock
+tree path of ``clk`` and ``pclk`` at each corner. The top therefore sets no
+latency for the block's clock pins. The ``pclk`` tree is built like the ``clk``
+tree, but the project's clock check does not measure it, and its insertion is
+known only through the models.
+
+4 Resets
+========
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Both
+are active low and asynchronous at the pin. Each pin enters a two-flop
+synchronizer in its own domain, so that assertion and release both reach the
+logic at a clock edge, and no flop has an asynchronous reset (Astilbe-TNR
+Specification, section 8.2). The top can therefore assert and release either
+reset at any phase of its clock. The requirements on the top are given in the
+table below.
+
+========  =============================================================  ==========================
+Item      Requirement                                                    Stated in
+========  =============================================================  ==========================
+rst_n     low for at least 8 cycles of ``clk``, with ``clk`` running     Specification, section 8.3
+presetn   low for at least 4 cycles of ``pclk``, with ``pclk`` running   Specification, section 8.3
+Power-up  both asserted, ``rst_n`` released no earlier than ``presetn``  Specification, section 8.3
+========  =============================================================  ==========================
+
+From the third edge of its clock after a reset pin falls, the handshake
+outputs of that domain are low until the reset is released (Astilbe-TNR
+Interface, section 5). A core reset can therefore cut a block's 64 output words
+short.
+
+The power-up order protects the configuration crossing. Until ``presetn`` has
+reached them, the ``pclk`` flops hold arbitrary values, and one of them is the
+crossing's request. If the top released ``rst_n`` first, such a request could
+reach a core that had already left its shorter reset, and be taken as a commit
+of an arbitrary configuration.
+
+Once both domains have been reset, each reset can be used alone. A core reset
+drops the blocks in flight and the words not yet output, returns the core's
+configuration to its defaults and keeps the ready outputs low until software
+commits again. The APB registers keep their values. An APB reset returns the
+APB registers to their reset values, and the core goes on with the
+configuration it holds. The outcomes for a commit in flight are given in
+Astilbe-TNR Specification, section 8.4.
+
+5 Port timing
+=============
+
+5.1 Budgets
+-----------
+
+The specification gives the top a share of each port's period, as an input or
+output delay counted from the mean clock arrival at the block's registers
+(section 3.2). The block was signed off with the delays given in the table
+below, with each input driven by a BUFx4_ASAP7_75t_R and each output loaded
+with 5 fF. Cell and net delays are derated by 5%, and the SRAMs by 10%
+(section 8.3).
+
+=========================  ========================================  =====  ===========  ============
+Interface                  Ports                                     Clock  Input delay  Output delay
+=========================  ========================================  =====  ===========  ============
+Block input                ``in_valid``, ``in_pixel``, ``in_ready``  clk    0 to 356 ps  0 to 400 ps
+Window and history refill  ``win_*``, ``hist_*``                     clk    0 to 489 ps  0 to 400 ps
+Output                     ``out_valid``, ``out_data``               clk                 0 to 400 ps
+APB                        ``psel`` to ``pslverr``                   pclk   0 to 2.5 ns  0 to 2.5 ns
+Test, functional mode      ``scan_en``, ``scan_in``, ``scan_out``    clk    0 to 356 ps  0 to 400 ps
+Every port, shift mode     all                                       both   0 to 2.0 ns  0 to 2.0 ns
+=========================  ========================================  =====  ===========  ============
+
+In the functional mode ``scan_in[15]`` and ``scan_out[15]`` count from
+``pclk``, and the other test ports from ``clk``. In the shift mode each port
+counts from the clock of its interface or chain.
+
+5.2 Port timing of the models and the layout
+--------------------------------------------
+
+The table below holds, for each interface and corner, the worst setup and hold
+slack of the port paths as the Liberty models give it and as the routed layout
+gives it, against the budgets of section 5.1. Its rows are generated from the
+read-back of section 8.2 and have not been filled in yet.
+
+===========================  ======  ============  =============  ===========  ============
+Interface                    Corner  Setup, model  Setup, layout  Hold, model  Hold, layout
+===========================  ======  ============  =============  ===========  ============
+===========================  ======  ============  =============  ===========  ============
+
+6 Scan
+======
+
+The design is full scan with 16 chains, stitched by placement (Astilbe-TNR
+Specification, section 9). Chain k runs from ``scan_in[k]`` to
+``scan_out[k]``. The chains of the layout of run r10 are given in the table
+below.
+
+========  =====  ==========  =====
+Chains    Clock  Flops each  Flops
+========  =====  ==========  =====
+0 to 8    clk    548         4,932
+9 to 14   clk    547         3,282
+15        pclk   258         258
+========  =====  ==========  =====
+
+All 8,472 registers are on a chain, and no chain ends on the first stage of a
+synchronizer. The range of 547 to 548 flops and the ``pclk`` chain of 258 are
+given in the record of run r10, and the split between the two lengths is read
+from the scan check log of run r11.
+
+To shift, ``scan_en`` is held high and both clocks run at 100 MHz, ``clk`` for
+chains 0 to 14 and ``pclk`` for chain 15. While ``scan_en`` is high the clock
+gates are open and each SRAM's chip enable is held off. A load takes 548 shift
+cycles. Each chain was shifted through in the scan shift simulation on the
+final netlist (run r10).
+
+In functional mode the top or the tester must hold ``scan_en`` low, which is
+how the functional constraints and sign-off take it. ``scan_in`` may take any
+value, because it reaches only the scan inputs of the first flops, which
+``scan_en`` low deselects. ``scan_out`` follows the last flop of each chain and
+has no meaning.
+
+7 Latency and throughput
+========================
+
+The write DMA and the tone mapper take the output as the interface gives it
+(Astilbe-TNR Interface, section 2.2). A block's 64 words come in 64
+consecutive cycles with ``out_valid`` high, and the output has no
+back-pressure, so both must take a word in each cycle in which ``out_valid``
+is high. The schedule that they are sized against is given in the table below.
+
+===================  ================================================  ===============================
+Item                 Value                                             Stated in
+===================  ================================================  ===============================
+Update latency       18 cycles from a pixel's read to its word on      Specification, section 6.5
+                     ``out_data``, so a block's first word follows
+                     its slot's start by 18 cycles
+Block interval       one block per 64 cycles inside a frame and        Specification, section 4.6
+                     across row changes
+Frame change         at most 128 cycles between the first words of     Specification, section 4.6
+                     consecutive blocks
+Pixel rate           1.125 Gpixel/s, of which a 4K stream at 60        Specification, section 1
+                     frames/s uses 44%
+===================  ================================================  ===============================
+
+The intervals hold with each source always valid and frames sent back to
+back. The frame change bound also needs each frame's configuration to reach
+the core before the frame's first beat (Astilbe-TNR Specification, section
+7.2). A source that stalls widens the gaps between blocks, but does not split
+a block's 64 words, which only a core reset cuts.
+
+In run r10 the workload bench measured 64 cycles for each interval inside
+frames and across rows, and 92 cycles across frame changes. An assertion held
+the latency of 18 cycles over all bench runs.
+
+8 Hand-off
+==========
+
+8.1 Views
+---------
+
+``make handoff`` builds the hand-off set from the final layout into
+``build/tnr/handoff/``. The set holds the views given in the table below.
+
+============  ===========  ===============================================================
+View          Corners      Contents
+============  ===========  ===============================================================
+GDS                        final layout, top cell ``tnr`` of 179.118 by 120.960 um,
+                           database unit 0.25 nm, with the kit's cell layouts merged and
+                           the two SRAM cells as black boxes with their pins
+Abstract LEF               macro ``tnr`` of class BLOCK, its 555 signal pins, the supply
+                           pins of section 1.1 and obstructions on M1 to M7
+Liberty       SS, TT, FF   timing model of the functional mode, written from the routed
+                           layout with propagated clocks
+Netlist                    Verilog of the final layout with the kit's cells and the SRAMs,
+                           fillers and taps included, without supply connections
+SPEF          SS, TT, FF   extracted parasitics of every net
+SDC           func, shift  the block's constraints of each mode as it was signed off
+File list                  each file of the set with its size and checksum
+============  ===========  ===============================================================
+
+8.2 Read-back
+-------------
+
+After building the set, ``make handoff`` reads each view back. The LEF and each
+Liberty model are instantiated as a macro and timed against the budgets of
+section 5.1. The netlist is linked against the kit's cells and the SRAM models,
+with each net annotated from the SPEF. Each SDC is read on the netlist, where
+each constraint must match an object. The GDS is checked for its top cell and
+its size. No read-back of the signed-off layout has been recorded yet.
+
+8.3 Caveats
+-----------
+
+The hand-off set has the limits listed below.
+
+- The SRAMs have a typical timing view only, which is derated by 10% at each
+  corner. Any figure that rests on them is an estimate, including the block's
+  setup slack of +47.3 ps at SS and hold slack of +4.9 ps (run r10).
+- The kit has one set of extraction rules, so the three SPEF files hold the
+  same values, and the corners differ only in their cell libraries.
+- The crossings between ``clk`` and ``pclk`` are bounded in the block's
+  constraints by ``set_max_delay`` exceptions to the synchronizers' first
+  stages and to the capture registers, and the Liberty models do not carry
+  them. The top must not time through the block's crossings, and relies on
+  the block's own sign-off for them (run r11).
+- The bound on the wire from each reset pin to its synchronizer appears in the
+  models as a setup arc of ``rst_n`` to ``clk`` and of ``presetn`` to
+  ``pclk``. The resets are asynchronous at the pin (section 4), so the top can
+  treat these arcs as false paths.
+- The Liberty models are of the functional mode, in which ``scan_en`` is held
+  low, so ``scan_en`` has no arc and shift is not modelled. Shift timing at the
+  top rests on the netlist, the SPEF and the shift SDC.
+- The SRAMs are black boxes in DRC and LVS, so only their pins and the metal
+  around them are checked.
+- The kit has no antenna rules, and no antenna check was made.
+- Sign-off's DRC in run r11 covered 47 of the die's 234 windows, as its deck
+  does by default.
