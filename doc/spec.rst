@@ -685,7 +685,8 @@ APB                 north  M5, M7       55% to 90% of the width
 The grid has M1 and M2 rails on every row, M5 and M6 straps at 5.4 um and M7
 straps of 0.544 um at 10.8 um, which are the block's power pins. Over the
 macros the M5 and M6 straps are denser (2.16 and 2.7 um), because the history
-bank cluster draws about 6.9 W/mm2 against about 2.5 W/mm2 for the block. M8
+bank cluster draws about 6.9 W/mm2, well above the block's average (about 3.8
+W/mm2 at the 83.1 mW of run r10 over the die). M8
 and M9 are left to the top. Signals route on M2 to M7 and clocks on M4 to M7.
 
 The grid was checked again at eight units, where the update runs in every
@@ -694,7 +695,8 @@ of which 61.7 mW is the SRAMs' budget, so the logic's share grew by about 3 mW
 and the macro clusters still set the grid. With the feed points that the top's
 M8 straps give on the new outline (``scripts/power_sources.py``, integration
 notes section 1.2), the static drop is 1.48% on VDD and 1.53% on VSS (run r10),
-half the 3% limit, so the pitches stand.
+within the block's share of 2.0% of the 3% limit (integration notes section
+1.3), so the pitches stand.
 
 10.5 Clock plan
 ---------------
@@ -725,14 +727,15 @@ leaves 5 ps at all three corners is removed again. The ECO stage repeats this on
 the routed layout with extracted parasitics. The targets and the results on the
 final layout (extracted, one corner a session) are given in the table below.
 
-================================  ===========  ============  ============
-Item                              Target       SS            FF
-================================  ===========  ============  ============
-Insertion, ``clk`` registers      <= 350 ps    179 to 201    105 to 124
-Skew, ``clk`` registers           <= 80 ps     21.8          18.9
-Port registers from the mean      <= 30 ps     8.8           6.9
-================================  ===========  ============  ============
+================================  ===========  ==============  ==============
+Item                              Target       SS (ps)         FF (ps)
+================================  ===========  ==============  ==============
+Insertion, ``clk`` registers      <= 350 ps    185.7 to 209.8  110.2 to 125.2
+Skew, ``clk`` registers           <= 80 ps     24.1            15.0
+Port registers from the mean      <= 30 ps     15.5            9.0
+================================  ===========  ==============  ==============
 
-The slew at the register clock pins is at most 60 ps at TT, and was 32.5 ps.
+The figures are those of run r10. The slew at the register clock pins is at
+most 60 ps at TT, and was 27.7 ps.
 The insertion and skew count the register clock pins only, without the clock
 gates and SRAMs, whose clock pins are sinks of the same tree.
