@@ -132,7 +132,9 @@ $(BUILD)/final.odb: $(BUILD)/final.sum
 # The GDS merge needs a Python with the klayout module.
 PYTHON_EXE   ?= python3
 VIEW_CORNERS := SS TT FF
-VIEWS        := $(BUILD)/views/tnr.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/tnr_$(corner).lib)
+VIEW_MODES   := func shift
+VIEWS        := $(BUILD)/views/tnr.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/tnr_$(corner).lib) \
+                $(BUILD)/views/tnr_shift.sdc
 
 $(BUILD)/tnr.gds: $(BUILD)/final.odb flow/gds.py
 	$(PYTHON_EXE) flow/gds.py $(BUILD)/final.def $@ > $(BUILD)/gds.log 2>&1 || (cat $(BUILD)/gds.log; false)
@@ -147,10 +149,44 @@ $(BUILD)/views/tnr_%.lib: $(BUILD)/views/tnr.lef
 	@VIEW_CORNER=$* $(PNR_RUN) -log $(BUILD)/views_$*.log flow/views.tcl > /dev/null 2>&1 \
 	    || (tail -20 $(BUILD)/views_$*.log; false)
 
+# The functional constraints come with the abstract, and every other mode's in a session of its own.
+$(BUILD)/views/tnr_%.sdc: $(BUILD)/views/tnr.lef
+	@echo "constraints $*"
+	@VIEW_MODE=$* FLOW_SDC=constraints/tnr_$*.sdc $(PNR_RUN) -log $(BUILD)/views_$*.log flow/views.tcl > /dev/null 2>&1 \
+	    || (tail -20 $(BUILD)/views_$*.log; false)
+
 gds:   $(BUILD)/tnr.gds
 views: $(VIEWS)
 
 .PHONY: gds views
+
+# ------------------------------------------------------------------------------
+# Hand-off set
+# ------------------------------------------------------------------------------
+
+HANDOFF       := $(BUILD)/handoff
+HANDOFF_LIST  := $(HANDOFF)/files.txt
+HANDOFF_VIEWS := $(BUILD)/tnr.gds $(BUILD)/views/tnr.lef $(BUILD)/views/tnr.v \
+                 $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/tnr_$(corner).lib $(BUILD)/views/tnr_$(corner).spef) \
+                 $(foreach mode,$(VIEW_MODES),$(BUILD)/views/tnr_$(mode).sdc)
+
+# Copies of the views, so that a later rebuild of the views leaves a set that was handed off as it was
+$(HANDOFF_LIST): $(BUILD)/tnr.gds $(VIEWS)
+	@rm -rf $(HANDOFF)
+	@mkdir -p $(HANDOFF)
+	@cp $(HANDOFF_VIEWS) $(HANDOFF)/
+	@commit=$$(git describe --always --dirty --abbrev=7); cd $(HANDOFF) && { \
+	    echo "tnr hand-off set of $(BUILD), commit $$commit"; \
+	    printf '%-16s %12s  %s\n' file bytes sha256; \
+	    for file in $(notdir $(HANDOFF_VIEWS)); do \
+	        printf '%-16s %12d  %s\n' $$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -d ' ' -f 1); \
+	    done; } > files.txt.new
+	@mv $(HANDOFF)/files.txt.new $@
+
+handoff: $(HANDOFF_LIST)
+	@cat $(HANDOFF_LIST)
+
+.PHONY: handoff
 
 floorplan: $(BUILD)/floorplan.odb
 pdn:       $(BUILD)/pdn.odb

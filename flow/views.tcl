@@ -25,6 +25,19 @@ if {[info exists ::env(VIEW_CORNER)] && $::env(VIEW_CORNER) ne ""} {
 }
 
 # ------------------------------------------------------------------------------
+# Constraints of another mode
+# ------------------------------------------------------------------------------
+
+# A session holds the constraints of one mode, so every other mode (VIEW_MODE, read from FLOW_SDC) is written in
+# a session of its own. Its port budgets then count from the register that its own clocks pick.
+if {[info exists ::env(VIEW_MODE)] && $::env(VIEW_MODE) ne ""} {
+    open_stage final 1 slow
+    set_propagated_clock [all_clocks]
+    write_sdc $views/tnr_$::env(VIEW_MODE).sdc
+    exit
+}
+
+# ------------------------------------------------------------------------------
 # Abstract and netlist
 # ------------------------------------------------------------------------------
 
@@ -39,8 +52,8 @@ write_verilog $views/tnr.v
 
 # The models are written from a copy without the input drivers: a driving cell on the clock port would be counted
 # into every arc of the model.
-write_sdc $views/tnr.sdc
-set source [open $views/tnr.sdc]
+write_sdc $views/tnr_func.sdc
+set source [open $views/tnr_func.sdc]
 set model  [open $views/tnr_model.sdc w]
 foreach line [split [read $source] \n] {
     if {![string match {set_driving_cell *} $line]} { puts $model $line }
