@@ -259,7 +259,13 @@ check-clock:
 	    grep -E '^(ok|FAIL|info) |^clk at|clock check|Error' $(BUILD)/check_clock_$$corner.log; \
 	done; exit $$status
 
-.PHONY: equiv check-floorplan check-fanout check-stages check-slvt checks check-clock
+# Each view of the hand-off set read back by the kind of tool that takes it, from the folder HANDOFF_DIR
+HANDOFF_DIR ?= $(HANDOFF)
+
+handoff-check:
+	@OPENROAD_RUN="$(OPENROAD_RUN)" PYTHON_EXE=$(PYTHON_EXE) python3 scripts/handoff_check.py $(HANDOFF_DIR) $(HANDOFF_DIR)_check
+
+.PHONY: equiv check-floorplan check-fanout check-stages check-slvt checks check-clock handoff-check
 
 # Hold buffers of the final layout by the endpoint class they serve
 hold-table:
@@ -341,15 +347,15 @@ check-power-sources: $(BUILD)/pdn.odb
 
 .PHONY: power-sources check-power-sources
 
-# Every stage to the GDS and the views, then sign-off and the project's own checks on the final layout. Each part
-# runs whatever the others gave, and the target fails where any part failed. SIGNOFF_ARGS=--record renews
-# runs/signoff.csv.
-signoff: check-power-sources $(BUILD)/tnr.gds $(VIEWS)
+# Every stage to the GDS, the views and the hand-off set, then sign-off and the project's own checks on the final
+# layout, the read-back of the hand-off set among them. Each part runs whatever the others gave, and the target
+# fails where any part failed. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+signoff: check-power-sources $(BUILD)/tnr.gds $(VIEWS) $(HANDOFF_LIST)
 	@status=0; \
 	$(SIGNOFF) run -j $(THREADS) signoff/tnr.toml -D build=$(BUILD) --out $(BUILD)/signoff $(SIGNOFF_ARGS) \
 	    > $(BUILD)/signoff.log 2>&1 || status=1; \
 	grep -E '^\s+fail|^figures|^SIGNOFF' $(BUILD)/signoff.log; \
-	for check in check-floorplan check-fanout check-stages check-slvt check-clock scan-shift four-state; do \
+	for check in check-floorplan check-fanout check-stages check-slvt check-clock scan-shift four-state handoff-check; do \
 	    echo "== $$check"; \
 	    $(MAKE) --no-print-directory $$check PLACED_DEF=$(ROUTED_DEF) || { echo "$$check FAILED"; status=1; }; \
 	done; \
