@@ -423,6 +423,30 @@ test-clock-check: $(VIEWS)
 
 .PHONY: test-checks test-clock-check
 
+# Six views spoiled in a copy of the hand-off set, and the failure expected of each
+HANDOFF_CASE   := $(BUILD)/cases/handoff_spoiled
+HANDOFF_FAULTS := 'FAIL SS pin in_pixel\[5\] missing from the LEF' \
+                  'FAIL TT pin pready missing from the Liberty' \
+                  'FAIL FF net .+ has loads but no parasitics' \
+                  'FAIL 1 x warning STA-0366: port .scan_enable. not found' \
+                  'FAIL func unconstrained endpoint out_data\[7\]' \
+                  'FAIL gds top cells: tnr, tnr_stale'
+
+test-handoff: $(HANDOFF_LIST)
+	@mkdir -p $(BUILD)/cases
+	@rm -rf $(HANDOFF_CASE) $(HANDOFF_CASE)_check
+	@$(PYTHON_EXE) tests/cases/handoff_spoiled.py $(HANDOFF) $(HANDOFF_CASE) || { echo "handoff_spoiled: no bad input"; exit 1; }
+	@if $(MAKE) --no-print-directory handoff-check HANDOFF_DIR=$(HANDOFF_CASE) > $(HANDOFF_CASE).out 2>&1; then \
+	    echo "handoff_spoiled: handoff-check passed a bad set"; exit 1; \
+	fi
+	@status=0; for expected in $(HANDOFF_FAULTS); do \
+	    grep -m 1 -E "$$expected" $(HANDOFF_CASE).out || { echo "handoff_spoiled: no failure like $$expected"; status=1; }; \
+	done; exit $$status
+	@grep -E '^handoff check' $(HANDOFF_CASE).out
+	@echo "handoff_spoiled: handoff-check fails as expected"
+
+.PHONY: test-handoff
+
 # Feed points left from an outline one M8 pitch lower and one M7 pitch narrower than the build's
 test-power-sources: $(BUILD)/pdn.odb
 	@mkdir -p $(BUILD)/cases
