@@ -274,6 +274,12 @@ hold-table:
 
 .PHONY: hold-table
 
+# Port setup, hold and clock to output of the Liberty models beside the routed layout's, as an RST table
+port-timing: $(HANDOFF_LIST)
+	@OPENROAD_RUN="$(OPENROAD_RUN)" python3 scripts/port_timing.py $(HANDOFF) $(ROUTED_DEF) $(BUILD)/port_timing
+
+.PHONY: port-timing
+
 # ------------------------------------------------------------------------------
 # Netlist simulations
 # ------------------------------------------------------------------------------

@@ -87,6 +87,7 @@ proc write_top {ports cell path} {
 proc constrain_clocks {} {
     dict for {clock period} $::clock_periods { create_clock -name $clock -period $period [get_ports $clock] }
     set_propagated_clock [all_clocks]
+    set_clock_groups -asynchronous -group clk -group pclk
     set_driving_cell -lib_cell $::port_driver -pin Y [all_inputs]
     set_load $::port_load [all_outputs]
 }
