@@ -12,6 +12,9 @@ Test plan
 The block is verified at its ports by one self-checking testbench,
 ``tb/tnr_tb.sv``, against a bit-exact reference model written from the
 specification and the interface document. Nothing inside ``dut`` is read.
+Three unit testbenches check the cycles that the ports do not show, the status
+hold-off, the commit take and the search's row hold, each on its own unit
+(section 4.2).
 
 The reference model, ``model/tnr_model.py``, takes a frame as the block sees
 it: the configuration snapshot, 64 pixels and 14 window beats per block, and the
@@ -126,6 +129,11 @@ Frames in flight                                   the first beat of frame f, on
                                                    only once frame f-4 has output its last      interface 3
                                                    word, counted before the cycle; frames
                                                    dropped by a core reset do not count
+STATUS lag                                         every STATUS read shows in CONFIGURED,       interface 4,
+                                                   IDLE, STARTED and FRAMES a value held no     spec 8.5
+                                                   earlier than the field's last change due
+                                                   by then, and no change made after the read
+                                                   took its data
 STATUS at the end                                  CONFIGURED 1, BUSY 0, IDLE 1, and STARTED    interface 4
                                                    and FRAMES equal to the frames output since
                                                    the last core reset
@@ -138,6 +146,26 @@ t or earlier exactly when 45 of its words were out before cycle t. The input
 buffer and history bank checks use this rule with no margin. The search reads
 are not seen at all, so the window buffer check uses the shortest time in which
 the search of block k-2 can run once its window is in.
+
+The bound of the STATUS lag check is the interface's, nine ``pclk`` periods and
+eight ``clk`` periods, 52.1 ns at the nominal clocks. The bench times each
+change at the ports: STARTED at a frame's first accepted beat, FRAMES at a
+frame's last word, IDLE falling at a beat taken while the block is idle and
+rising at a frame's last word when no beat of a later frame has been taken, and
+CONFIGURED rising between a COMMIT write and the STATUS read that shows BUSY
+clear. A read's data is judged at the ``pclk`` edge that samples its setup
+phase, two edges before the bench sees ``pready``. After ``rst_n`` the core
+logic leaves reset at the third ``clk`` edge, loads its first snapshot 15 cycles
+later at the 18th edge and raises the request at the 19th, so IDLE 1, STARTED 0
+and FRAMES 0 may be shown from the third ``pclk`` edge after that and are due
+19 ``clk`` periods after ``rst_n`` rises plus the bound. A reset pulled low again
+before its state can be shown leaves those fields open. CONFIGURED is left open
+after every core reset, because a commit in flight may or may not be taken.
+Reads that start while ``presetn`` is low, or within the bound after it rises,
+are not judged. Every run prints the number of reads judged and the largest lag
+measured, the time from a change with an exact time at the ports to the edge at
+which a read that did not yet show it took its data. A run that judges no read
+fails.
 
 Only the history input can meet the limit of four frames in flight. A block's
 first pixel waits for the last read of the block three before it, and its first
@@ -267,6 +295,14 @@ wide       one frame of 480 x 2 blocks, every source always valid, on       3, 4
            filtered history, with a row change at full width
 =========  ===============================================================  ================  ===========
 
+The workload, drain, bankhold, apbbusy and wide runs read STATUS back to back
+while their frames run, because they write no register then. Two reads are placed
+at exact edges. The resets run reads STATUS with its data taken at the ``pclk``
+edge from which the state after its first ``rst_n`` alone is due, and must find
+CONFIGURED 0, IDLE 1, STARTED 0 and FRAMES 0. The apbbusy run reads it one edge
+before the first snapshot after power-up can be shown, and must find nothing but
+BUSY. Together they hold the status hold-off to its length at the ports.
+
 ``make workload-4`` runs the workload run in the four-state simulator on a
 build with ``TNR_AD_PER_COL`` = 4 and ``+ad_per_col=4``, outside CI. It passes
 only when the run ends with ``BENCH PASS`` and prints ``FIGURE block_cycles
@@ -392,6 +428,59 @@ covers the same case. Removing that hold-off stops the run on the status
 crossing's own assertion, and passes with assertions left out, because every
 snapshot that STATUS shows is still one that the core held.
 
+4.2 Unit testbenches
+--------------------
+
+Three units are verified on their own as well, each by a testbench that
+instantiates it once as ``dut`` and drives only its ports. They are sign-off's
+extra benches, built in Verilator as the main bench is, and they also run in the
+four-state simulator. Each stops on a watchdog and prints ``BENCH PASS`` as its
+last line only when every check passed. The half periods of both clocks are whole
+even picoseconds, ``clk`` starting on an even one and ``pclk`` on an odd one, so
+the edges of the two never coincide, and a bench that finds them coinciding stops
+with ``BENCH FAIL``. A counter of ``clk`` edges drives every status input, so the
+value that the ``pclk`` side shows names the edge at which its snapshot was
+loaded. The cases and checks of each testbench are given in the table below.
+
+======================  ====================================  ============================================  ==============
+Testbench               Cases                                 Checks                                        Source
+======================  ====================================  ============================================  ==============
+``tnr_status_sync_tb``  power-up; core resets of 8 and 40     snapshot loaded at the 16th ``clk`` edge out  spec 8.5,
+                        cycles released in each eighth of     of reset, or at the third after a high        interface 4
+                        the ``pclk`` period, with the         acknowledge falls when that is later, and
+                        acknowledge low; two ``presetn``;     shown from exactly the third ``pclk`` edge
+                        four core resets at a ``clk`` of      after the request; no snapshot loaded during
+                        2.004 ns; at a ``pclk`` of 23, 13.7   the reset or hold-off is shown; all fields
+                        and 9.636 ns, core resets 2 to 8      of one snapshot; the lag bound between
+                        ``clk`` edges after a snapshot was    resets; 0 after ``presetn`` until the next
+                        taken, so that the acknowledge is     snapshot
+                        still high when the hold-off ends,
+                        and one long reset
+``tnr_cfg_sync_tb``     17 commits: one in each eighth of     pending copy and CONFIGURED change exactly    spec 7.1, 8.5,
+                        the ``clk`` period at the nominal     at the third ``clk`` edge after the request   interface 4
+                        clocks, one after a core reset, four  rises, one ``pclk`` edge after the commit is
+                        at a ``clk`` of 2.004 ns and four at  sampled, to the values sampled with it, and
+                        a ``pclk`` of 13.7 ns                 never otherwise; defaults and CONFIGURED 0
+                                                              after a core reset; BUSY high from the
+                                                              request until the acknowledge can have
+                                                              fallen, and low by the fourth ``pclk`` edge
+                                                              after it must have
+``tnr_search_tb``       12 blocks, banks 0 and 1 in turn:     the cycle, buffer and row of every read: in   spec 5.1 to
+                        every row in before the start; rows   the first pass a waiting read is issued in    5.4
+                        one a cycle after the start; random   the cycle after its row's last byte is
+                        and long gaps; the row after the      written, a row in before never waits, and
+                        rows already in completed one cycle   the other reads follow in consecutive
+                        before, in the cycle of, or one       cycles; ``srch_done`` 9 cycles after the
+                        cycle after the read before it, and   last read with the winner of a reference
+                        row 0 at or one cycle after the       search
+                        first read
+======================  ====================================  ============================================  ==============
+
+The search testbench learns the delay from ``srch_start`` to the first read from
+its first block, whose rows are all in before the start, because the
+specification does not fix it, and holds every later block to the same delay (1
+cycle). Each testbench runs in under 0.1 s.
+
 5 Readings of the specification
 ===============================
 
@@ -424,6 +513,18 @@ Where the specification leaves a choice, the bench takes the reading below.
 - A frame is in flight from its first accepted beat until its last word has
   been in ``out_data``. A fifth frame's first beat in the same cycle as that
   last word is counted as too early.
+- The acknowledge of a crossing follows its synchronized request, so it falls at
+  the third edge of the receiving clock after the request falls, as it rises at
+  the third after the request rises. The sending side then acts at the third
+  edge of its own clock after the acknowledge falls.
+- ``rst_n`` passes a two-flop synchronizer, so the core logic is out of reset
+  from the third ``clk`` edge after the pin rises.
+- The register file takes a read's data from the status snapshot as it stands
+  after the ``pclk`` edge that samples the setup phase.
+- IDLE rises at a frame's last word when no beat of a later frame has been
+  taken, and falls at any beat taken while it is 1.
+- BUSY may read 1 after ``presetn`` until the acknowledge synchronizer, which
+  resets to 1, has seen the core's acknowledge low.
 
 6 Results
 =========
@@ -432,8 +533,9 @@ The runs were made on the eight-unit RTL in Verilator 5.046 (``--binary
 --timing``), from a zero start, from all ones (``+verilator+rand+reset+1``) and
 from a random start state (``+verilator+rand+reset+2``, seeds 1 to 3), in the
 four-state simulator, and through sign-off's bench check. Every run passed in
-each, as the table below shows. The twelve runs of ``design.json`` take 3.8 to
-4.7 s together in sign-off's bench check.
+each, as the table below shows. The twelve runs of ``design.json`` took 3.8 to
+4.7 s together in sign-off's bench check, and 4.3 s once the STATUS lag check
+and its reads were added (4.0 s just before, with the same sign-off).
 
 =========  ==========  ==========  ==========  ==============================================
 Run        Zero start  Random      Four-state  Note
@@ -520,21 +622,96 @@ cycle after frame 3's last history beat, and only the small run fails. The last
 bad input is the small run's former vectors, in which frame 4 is committed with
 its own registers and its first beat comes 92 cycles after frame 3's last.
 
-6.1 Mutants
+6.1 STATUS lag
+--------------
+
+Once the STATUS lag check and its reads were added, all twelve runs were made
+again in Verilator from a zero start (through sign-off's bench check), from all
+ones and from a random start (seeds 1 to 3), and in the four-state simulator.
+Every run passed in each. The reads judged and the largest lag measured in each
+run are given in the table below, against the bound of 52.1 ns.
+
+=========  =====================  ======================  ========================
+Run        Reads judged           Largest lag, Verilator  Largest lag, four-state
+=========  =====================  ======================  ========================
+workload   224                    34.9 ns                 37.0 ns
+stalls     13                     30.7 ns                 26.1 ns
+drain      340                    32.4 ns                 24.1 ns
+small      34                     32.2 ns                 27.7 ns
+commit     11                     none measured           none measured
+resets     577 and 576            31.1 and 30.6 ns        26.0 and 26.3 ns
+corners    44                     33.0 ns                 29.3 ns
+bankhold   617                    35.4 ns                 28.2 ns
+apbbusy    55                     22.3 ns                 12.4 ns
+search     10                     15.5 ns                 none measured
+wide       3,657                  32.9 ns                 28.2 ns
+=========  =====================  ======================  ========================
+
+The largest lag is 35.4 ns, in the bankhold run, so the bound holds with 16.7 ns
+to spare. A lag is measured only where a read found a field that had not yet
+caught up, which no read of the commit run did. The reads at exact edges after
+``rst_n`` found the state as the specification gives it: nothing but BUSY one
+edge before the first snapshot of the apbbusy run, and the core's reset state at
+the edge from which it is due in the resets run.
+
+The check was seen to fail on the bad inputs in the table below, made on copies
+of the bench and the RTL outside the repository.
+
+==================================================  ==================================================
+Bad input                                           First error
+==================================================  ==================================================
+the bound cut to four ``pclk`` and three ``clk``    STATUS read at 273.611 ns shows IDLE 1, but IDLE
+periods (22.7 ns)                                   0 is due since 253.372 ns (workload); 9 of the 12
+                                                    runs fail
+the status hold-off ending after 7 cycles           STATUS 0x00000103 one pclk edge before the core's
+(``tnr_status_sync``, bit 1 of the counter stuck    first snapshot can be shown (apbbusy); the other
+at 0), built with assertions left out               runs pass
+==================================================  ==================================================
+
+6.2 Unit testbenches
+--------------------
+
+The three unit testbenches passed in Verilator from a zero start, from all ones
+and from a random start (seeds 1 to 3), in the four-state simulator, and in
+sign-off's coverage and mutant checks. The status testbench measured a lag of at
+most 182.1 ns between resets, against a bound of 214.1 ns at a ``pclk`` of 23 ns.
+Each testbench was seen to fail on a copy of its unit's RTL with the change that
+sign-off's mutant check had left alive, as the table below shows.
+
+====================================  ==============================================================
+Copy of the RTL                       First error
+====================================  ==============================================================
+``tnr_status_sync``, bit 1 of the     power-up: pclk edge 16 shows count 62, expected count 70 of
+hold-off counter stuck at 0           the snapshot loaded at clk edge 71
+``tnr_cfg_sync``, take on             pending copy 3c10e0102040ffffff configured 0 after clk edge
+``~ack_q`` inverted                   106, expected 2300174626f2adbbaf configured 1
+``tnr_search``, row-ready bank        block 1 (bank 1): read 0 (row 0) not issued in cycle 142
+match stuck at 0
+====================================  ==============================================================
+
+Each copy fails from the first case that meets its change on: the status copy
+shows the snapshot after a core reset with the acknowledge low 8 counts early,
+the commit copy takes each commit one ``clk`` edge late, and the search copy
+issues each waiting read of bank 1 one cycle late.
+
+6.3 Mutants
 -----------
 
 The sign-off mutant check draws 30 mutants over the whole RTL and 20 more in its
 control logic. Its score on the four-unit RTL, before and after the search run,
 the power-up STATUS reads and the c d^2 sweep were added, and on the eight-unit
 RTL before (run r10) and after (run r11) the fifth-frame case of the small run
-was tightened, is given in the table below.
+was tightened, is given in the table below. The last two columns are the
+eight-unit RTL once the unit testbenches were added (unit), and once the STATUS
+lag check and its reads were added as well (lag), each from sign-off's mutant
+check run on its own (``--only mutants``).
 
-=========  ===============  ===============  ===============  ===============  =====
-Draw       Four, before     Four, after      Eight, r10       Eight, r11       Bar
-=========  ===============  ===============  ===============  ===============  =====
-all        23 of 30         28 of 30         28 of 30         28 of 30         26
-control    17 of 20         18 of 20         18 of 20         19 of 20         14
-=========  ===============  ===============  ===============  ===============  =====
+=========  ============  ============  ============  ============  ============  ============  =====
+Draw       Four, before  Four, after   Eight, r10    Eight, r11    Eight, unit   Eight, lag    Bar
+=========  ============  ============  ============  ============  ============  ============  =====
+all        23 of 30      28 of 30      28 of 30      28 of 30      28 of 30      29 of 30      26
+control    17 of 20      18 of 20      18 of 20      19 of 20      19 of 20      19 of 20      14
+=========  ============  ============  ============  ============  ============  ============  =====
 
 Before, the bench never made column dx = -4 or dx = +8 win with a SAD close to
 ``sad_thr``, nor dx = +1 win with a negative dy, so a wrong half-row sum, a wrong
@@ -545,27 +722,36 @@ sweep of the corners run catches a wrong propagate term in the upper part of the
 c d^2 + 256 P adder, which shows only when bit 27 of the sum is set alone above
 bit 19, so that Pp must saturate on that bit.
 
-The survivors on the eight-unit RTL are given in the table below, with the
-reason each is hard to catch at the ports. The last row survived r10 and is
-caught from r11 on; the other three survive r11 and stand as listed misses.
+The unit testbenches changed no verdict. The mutant check changes only the
+block's top as it reads it, flattened, and an extra bench whose ``dut`` is a
+unit is built from that unit's own source, unchanged, so no unit testbench can
+meet a mutant there. The copies of section 6.2 show that each unit testbench
+catches its change. The survivors on the eight-unit RTL and their outcome are
+given in the table below. The last row survived r10 and is caught from r11 on,
+the first is caught from the STATUS reads on, and the other two stand as listed
+misses of the mutant check.
 
 ====================================  ================================================
-Mutant                                Why it survives
+Mutant                                Outcome
 ====================================  ================================================
 ``tnr_status_sync``, bit 1 of the     The hold-off after a core reset ends after 7
-hold-off counter stuck at 0           cycles instead of 15. The first status snapshot
-                                      after ``rst_n`` then arrives up to 8 ``clk``
-                                      cycles sooner, inside the lag that the interface
-                                      allows, and every value shown is still a
-                                      snapshot of the core.
+hold-off counter stuck at 0           cycles instead of 15, and the first snapshot
+                                      after ``rst_n`` arrives 8 ``clk`` cycles sooner,
+                                      inside the lag that the interface allows. The
+                                      apbbusy run now reads STATUS one ``pclk`` edge
+                                      before that snapshot can be shown, and fails.
+                                      The status testbench catches it as well.
 ``tnr_cfg_sync``, take on             The core takes a commit one ``clk`` cycle after
-``~ack_q`` inverted                   the request arrives. No latency of the commit
-                                      crossing is specified, so the ports cannot tell.
-``tnr_search``, row-ready bank        The term lets the search read a row of a block
-match stuck at 0                      whose pixels are still arriving. Without it the
-                                      search waits longer, and its winner is still
-                                      ready before the rotation in every run, so no
-                                      output and no interval changes.
+``~ack_q`` inverted                   the request arrives. The latency from the COMMIT
+                                      write to the take is not specified at the ports,
+                                      so only the commit testbench can tell, and it
+                                      fails on this change. Survives the mutant check.
+``tnr_search``, row-ready bank        A row of bank 1 that completes in a cycle is
+match stuck at 0                      read one cycle late. The search's winner is
+                                      still ready before the rotation in every run,
+                                      so no output and no interval changes. The
+                                      search testbench fails on this change. Survives
+                                      the mutant check.
 ``tnr_sequencer``, history frame      The ready for the cycle after a frame's last
 open condition inverted               history beat was never used, because no run
                                       offered the next frame's first beat in that
@@ -591,3 +777,11 @@ The late-window check of the drain run also assumes a slot of 64, since at 112
 the older frame's last word is due after the 200-cycle hold. ``make
 workload-4`` runs outside CI, so the four-unit build is not checked at every
 landing.
+
+The commit take and the search's row hold are checked only by the unit
+testbenches, whose changes the mutant check cannot reach (section 6.3). The
+search testbench is written for eight units a column and ends with ``BENCH
+FAIL`` on a four-unit build. The STATUS lag check leaves CONFIGURED open after a
+core reset, does not judge the reset sweep's own timed accesses, and is loosest
+where reads are few: the stalls, small, commit and search runs judge only the
+reads that their commits make, and the commit run measures no lag at all.
