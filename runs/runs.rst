@@ -124,6 +124,15 @@ dash marks a figure that the run's stage does not give.
      - none
      - 0
      - 5,846
+   * - r12
+     - 464b381
+     - sign-off at the release bars, clean checkout, hand-off set read back
+     - +47.3
+     - 0
+     - +4.9
+     - none
+     - 0
+     - 5,846
 
 2 Records
 =========
@@ -141,3 +150,4 @@ Each run that decided something has a record of its own:
 - ``r09_hold_by_corner.rst``
 - ``r10_signoff_eight_units.rst``
 - ``r11_clean_signoff.rst``
+- ``r12_release.rst``
