@@ -1,0 +1,103 @@
+==========================================
+Astilbe-TNR Release 1.0
+==========================================
+
+Release 1.0 is the block ``tnr`` at eight absolute-difference units a column,
+one block per 64 cycles, at commit 464b381. Run r12 built it from a clean
+clone of that commit, with the locked limits beside it and an empty build
+folder, and ``make signoff SIGNOFF_ARGS=--release`` gave ``SIGNOFF PASS`` with
+nothing open, every project check passing and the hand-off set built and read
+back. The RTL is that of the freeze at commit ebef99e, and the layout is the
+one signed off in runs r10 and r11, rebuilt byte for byte.
+
+1 Hand-off set
+==============
+
+``make handoff`` builds the set below into ``build/tnr/handoff/`` from the
+final layout, with ``files.txt`` listing each file's size and SHA-256 sum and
+the commit. The views are described in the integration notes, section 8.
+
+=================  ==============================================================
+File               Contents
+=================  ==============================================================
+``tnr.gds``        layout, top cell ``tnr``, 179.118 by 120.960 um, SRAM cells empty
+``tnr.lef``        abstract, 555 signal pins on M4 to M7, VDD and VSS on M7
+``tnr_SS.lib``     timing model at SS, 0.63 V, 100 C
+``tnr_TT.lib``     timing model at TT
+``tnr_FF.lib``     timing model at FF
+``tnr.v``          netlist of the final layout
+``tnr_SS.spef``    parasitics for SS
+``tnr_TT.spef``    parasitics for TT (the same values, one rule set)
+``tnr_FF.spef``    parasitics for FF (the same values, one rule set)
+``tnr_func.sdc``   constraints of the functional mode
+``tnr_shift.sdc``  constraints of the scan shift mode
+``files.txt``      sizes and SHA-256 sums
+=================  ==============================================================
+
+2 Tools
+=======
+
+The tools and their versions are listed in the tool notes (``tools/README.rst``,
+section 1). Sign-off is the installed ``signoff`` command, version 1.6d. The
+project's own checks run in OpenROAD 26Q2, KLayout 0.30.8 and the four-state
+simulator of the tool notes.
+
+3 Checks run
+============
+
+The release run r12 ran the checks given in the table below.
+
+=====================================  ==========================================================
+Check                                  Result in r12
+=====================================  ==========================================================
+Sign-off, release bars                 ``SIGNOFF PASS``, 29 checks passed, 5 not applicable
+Floorplan and scan structure           pass (53.0% start, 1.50 aspect, 16 chains of 547 to 548
+                                       and 258 flops)
+Fanout in search and update            pass, 20 sinks at most
+Update stage balance                   pass, 107 ps from the slowest stage
+SLVT share                             pass, 11 cells
+Clock at SS, FF and TT                 pass, insertion 209.8 and 125.2 ps, skew 24.1 and 15.0 ps,
+                                       slew 27.7 ps at TT
+Scan shift simulation                  pass, 16 of 16 chains
+Four-state simulation                  pass, RTL and netlist
+IR feed points                         pass, the committed points match the power grid
+Hand-off read-back                     pass, 9 sessions
+=====================================  ==========================================================
+
+4 Checks not run
+================
+
+The following were not run or not judged in r12.
+
+- Antenna rules: the kit has none. Sign-off marks the check not applicable.
+- Frozen, rebuilt, levels and faults: the configuration freezes nothing, lists no
+  committed view to compare, holds no hardened sub-block and lists no planted
+  fault, so sign-off marks them not applicable.
+- DRC ran on 47 of the die's 234 windows of 10 um, which is what the deck checks
+  on a die of this size.
+- LVS traced the GDS's metal and vias to the cells' pins. The kit has no LVS
+  deck, so no device was extracted.
+- The SRAMs are black boxes in DRC and LVS, and only their pins and the metal
+  around them are checked.
+- The unit testbenches are extra benches, which a release does not count, so the
+  mutant and coverage figures of r12 are those of the main testbench alone.
+- ``make workload-4`` (the build at four units) and ``make test-checks``,
+  ``make test-sim-checks`` and ``make test-handoff`` (the project's checks on
+  spoiled inputs) ran outside the release run.
+
+5 Known limitations
+===================
+
+- The SRAMs have only a typical timing view, derated by 10% at every corner, so
+  setup (+47.3 ps) and hold (+4.9 ps) and every figure that rests on them are
+  estimates. Power and IR drop count the SRAMs at the specification's fixed
+  figures.
+- The three SPEF files hold the same values, since the kit has one extraction
+  rule set.
+- The Liberty models do not carry the crossing bounds between ``clk`` and
+  ``pclk``, and their clock to output arcs carry no derate (integration notes,
+  sections 5.2 and 8.3).
+- Two mutants survive sign-off's mutant check, within its bars: a commit taken
+  one ``clk`` cycle late, and a search read of a completing row one cycle late.
+  The unit testbenches catch both on modified copies, but the check cannot run
+  them on its mutants (verification plan, section 6.3).
