@@ -10,20 +10,23 @@ macro with ten SRAMs, on a 1.125 GHz core clock and a 200 MHz APB clock.
 
 ![Routed layout](doc/tnr_routed.png)
 
-The block is **signed off** at eight units: run r11, a `make signoff` from a
-clean checkout of commit d940f0a, gave `SIGNOFF PASS` (27 checks passed, the
-rest not applicable) and every project check passed, including the scan shift
-and four-state simulations. It rebuilt the layout of run r10 byte for byte and
-renewed `runs/signoff.csv`. Commit 3102e04 later changed only the structure of
-the clock-tree and ECO scripts, and a rebuild gave the same final DEF. The SRAMs
-have only a typical timing view and no layout in the kit, so every figure that
-rests on them is an estimate.
+**Release 1.0** is commit 464b381. Run r12, a `make signoff
+SIGNOFF_ARGS=--release` from a clean clone of that commit with the locked
+limits beside it and an empty build folder, gave `SIGNOFF PASS` with nothing
+open, every project check passed, and the hand-off set was built and read back
+in the same run. It rebuilt the layout of runs r10 and r11 byte for byte, so
+every layout figure below stands. The release note is
+[doc/release.rst](doc/release.rst), and the integration notes are
+[doc/integration.rst](doc/integration.rst). The SRAMs have only a typical
+timing view and no layout in the kit, so every figure that rests on them is an
+estimate.
 
 ## Targets and results
 
 Every figure below names its run. Run r10 used the RTL of commit ebef99e and
-the flow of commit 22aae77; r11 repeated it from a clean checkout of d940f0a
-with the same layout and figures, and a tightened bench.
+the flow of commit 22aae77; r11 repeated it from a clean checkout of d940f0a,
+and r12 from a clean checkout of 464b381 with the release bars, each with the
+same layout and figures.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -40,15 +43,15 @@ with the same layout and figures, and a tightened bench.
 | Update stage balance | within 180 ps | 107 ps (slowest s11, 718.7 ps) | r10, `scripts/check_stages.tcl` |
 | SLVT share | at most 25% of cells | 0.03% (11 cells) | r10, `scripts/check_slvt.py` |
 | Starting utilization | 53% | 53.0% | r10, `scripts/check_floorplan.tcl` |
-| Outline | 1.5:1, wide side horizontal | core 174.8 x 116.6 um, die 179.1 x 121.0 um | r10, sign-off placement |
-| IR drop | at most 3% per rail | 1.48% VDD, 1.53% VSS at 83.1 mW (TT) | r10, sign-off ir |
+| Outline | 1.5:1, wide side horizontal; die at most 21,667 um2 (locked goal, the outline at freeze) | core 174.8 x 116.6 um; die 179.118 x 120.960 um = 21,666 um2 | r12, sign-off placement and goals |
+| IR drop | at most 3% per rail, of which the block takes 2.0% | 1.48% VDD, 1.53% VSS at 83.1 mW (TT) | r10, sign-off ir |
 | DRC, LVS, routing | clean | 0 markers, LVS pass, 0 router violations | r10, sign-off decks and routing |
 | Scan | full scan, 16 chains | 15 `clk` chains of 547 to 548 flops and one `pclk` chain of 258, each shifted through | r10, `scripts/check_scan.tcl`, `make scan-shift` |
 | Control outputs after reset | never unknown | known from the third edge into each reset, RTL and netlist | r10, `make four-state` |
 | Hold buffers | with a cause | 1,307 (3.8% of cells), against 4,526 with the old margin | r10, `make hold-table` |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | r11, sign-off mutants |
-| Coverage | 90% of lines and branches | 99.8% and 99.7% | r11, sign-off coverage |
-| Cells | planned about 48,000, corrected to about 34,000 | 30,502 synthesized, 34,333 placed | r10 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20, main testbench alone | r12, sign-off mutants |
+| Coverage | 90% of lines and branches | 99.8% and 99.7% | r12, sign-off coverage |
+| Cells | planned about 48,000, corrected to about 34,000 (locked ceiling 68,000) | 30,502 synthesized, 34,333 placed | r12 |
 
 ## Status
 
@@ -56,24 +59,30 @@ RTL freeze: the RTL is frozen at commit ebef99e, the eight-unit design. From
 there on an RTL change needs a reason from a report, a review or a failing
 test.
 
-Closed: everything in the table above. Nothing is pending, so
+Closed: everything in the table above, the hand-off set and its read-back
+(`make handoff`, `make handoff-check`), the integration notes, and the status
+lag bound of the interface, which the testbench now asserts in every run that
+reads STATUS (largest lag 35.4 ns against 52.1 ns). Nothing is pending, so
 `signoff/pending` does not exist.
 
 Open and not checked:
 
-- Three mutants survive, within the bars (listed in `doc/verification.rst`,
-  run r11): the status hold-off length, a commit taken one clk cycle late, and
-  a bank compare in the search whose loss delays some reads by a cycle inside
-  the search's margin.
-- The status lag bound in the interface is derived from the synchronizer
-  stages; no run times it.
+- Two mutants survive sign-off's mutant check, within its bars: a commit taken
+  one `clk` cycle late, and a search read of a completing row one cycle late.
+  Unit testbenches written for them (`tb/tnr_cfg_sync_tb.sv`,
+  `tb/tnr_search_tb.sv`) fail on copies of the RTL with either change, but the
+  mutant check changes only the flattened top, so it cannot count them, and a
+  release counts no extra bench at all (`doc/verification.rst`, section 6.3).
+  The third survivor of r11, the status hold-off length, is now caught at the
+  ports.
 - The SRAMs are black boxes in the GDS, so DRC and LVS check only their pins
   and the metal around them. Their timing is the kit's typical view with a 10%
-  derate at every corner.
+  derate at every corner. DRC checks 47 of the die's 234 windows.
 - The kit has no antenna rules and one set of extraction rules, so the three
   SPEF files are the same.
-- The timing models leave out the crossing bounds, which are exceptions with
-  `-to`.
+- The timing models leave out the crossing bounds, and their clock to output
+  arcs carry no derate, so a top must apply its own (integration notes,
+  section 5.2).
 - `AD_PER_COL` = 4 builds and runs the workload at 112 cycles (`make
   workload-4`), outside sign-off.
 
@@ -87,14 +96,16 @@ the tools listed in [tools/README.rst](tools/README.rst). The test command is
 |---|---|
 | `make ci` | sign-off's lock, design, bench, coverage and mutants, the flow through detailed placement, equivalence, sign-off's early check, and the floorplan and scan check |
 | `make place` | synthesis and layout through detailed placement in `build/tnr` |
-| `make signoff` | every stage to GDS and the hand-off views, then the full sign-off run and the project's own checks |
-| `make views` | LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC |
+| `make signoff` | every stage to GDS and the hand-off set, then the full sign-off run and the project's own checks with the read-back (`SIGNOFF_ARGS=--release` for the release bars) |
+| `make views` | LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of each mode |
+| `make handoff`, `make handoff-check` | the hand-off set with sizes and checksums in `build/tnr/handoff/`, and its read-back |
+| `make port-timing` | port timing of the models beside the routed layout, as a table |
 | `make checks` | the project's fanout, stage, SLVT, floorplan and scan checks (`make check-clock` for the clock figures on the final layout) |
 | `make scan-shift`, `make four-state` | the scan shift simulation through every chain, and the four-state run after reset, on the final netlist |
 | `make hold-table` | hold buffers of the final layout by endpoint class |
 | `make power-sources` | the IR feed points in `signoff/tnr.toml`, generated from the power grid |
 | `make workload-4` | the workload run at four units a column, outside sign-off |
-| `make test-checks`, `make test-sim-checks` | each of the project's checks seen to fail on a spoiled input |
+| `make test-checks`, `make test-sim-checks`, `make test-handoff` | each of the project's checks seen to fail on a spoiled input |
 
 The block is one flat level, so its timing is already flat.
 
@@ -102,7 +113,7 @@ The block is one flat level, so its timing is already flat.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, integration notes, design review, verification plan |
+| `doc/` | specification, interface, integration notes, design review, verification plan, release note |
 | `rtl/` | the RTL, one module per file, and the SRAM simulation models |
 | `tb/`, `model/`, `tests/cases/` | testbench, reference model, generated vectors and their generator |
 | `constraints/` | SDC by clock, interface and mode |
