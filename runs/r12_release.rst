@@ -155,4 +155,7 @@ gave the table of the integration notes, section 5.2.
 - Antennas: the kit has no rules.
 - The unit testbenches ran as extra benches, which a release does not count.
 - ``make test-checks``, ``make test-sim-checks``, ``make test-handoff`` and ``make
-  workload-4`` are not part of ``make signoff`` and were not run here.
+  workload-4`` are not part of ``make signoff`` and were not run here. The
+  first three, with ``make test-clock-check``, ran afterwards on a build of the
+  same layout in 6 minutes 47 seconds, and each spoiled input failed as
+  expected. ``make workload-4`` was not run at this commit.
