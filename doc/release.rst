@@ -81,9 +81,10 @@ The following were not run or not judged in r12.
   around them are checked.
 - The unit testbenches are extra benches, which a release does not count, so the
   mutant and coverage figures of r12 are those of the main testbench alone.
-- ``make workload-4`` (the build at four units) and ``make test-checks``,
-  ``make test-sim-checks`` and ``make test-handoff`` (the project's checks on
-  spoiled inputs) ran outside the release run.
+- ``make workload-4`` (the build at four units, FIGURE block_cycles 112) and
+  ``make test-checks``, ``make test-sim-checks``, ``make test-handoff`` and
+  ``make test-clock-check`` (the project's checks on spoiled inputs) ran after
+  the release run on the same RTL and layout, and passed.
 
 5 Known limitations
 ===================
