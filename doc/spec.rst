@@ -504,7 +504,8 @@ window and history column 0 of block row 0.
 ----------
 
 ``clk`` drives everything but the register file and the ``pclk`` side of the
-crossings. Both clocks run during and after reset.
+crossings. Both clocks run during and after reset, except that ``pclk`` may
+start late at power-up (section 8.3).
 
 8.2 Reset synchronization
 -------------------------
@@ -537,27 +538,79 @@ request only after it has seen the acknowledge low. A receiving side leaves
 reset with its acknowledge low and serves a request that it finds high, so no
 handshake can hang (section 8.5).
 
-At power-up both resets are asserted, and ``rst_n`` must not be released before
-``presetn``. The ``pclk`` side's flops hold arbitrary values until its own reset
-has reached them at the third ``pclk`` edge, and a configuration request among
-them would otherwise reach a core that had already left its shorter reset.
+At power-up both resets are asserted, and the rules in the table below apply.
+Once they are met, the two resets can be released in any order and at any
+phase between the clocks.
+
+=====  ==========================================================================
+Rule   Power-up requirement
+=====  ==========================================================================
+1      ``clk`` runs while ``rst_n`` is low for at least its minimum length, and
+       this happens before ``presetn`` is released.
+2      ``pclk`` runs while ``presetn`` is low for at least its minimum length,
+       before ``presetn`` is released. ``pclk`` may start after ``clk`` and after
+       ``rst_n`` has been released.
+=====  ==========================================================================
+
+Until ``presetn`` has reached them at the third ``pclk`` edge, the ``pclk``
+side's flops hold arbitrary values, and the configuration request, the commit
+flag and the holding register are among them. The core therefore samples the
+``presetn`` pin through a two-flop synchronizer of its own in ``clk``, and takes
+no commit while that synchronizer reads the pin low (section 8.5). A request
+that is up when ``presetn`` is released has been cleared by then, because the
+``pclk`` side clears it at the third ``pclk`` edge of its reset, at least one
+``pclk`` period before the release.
+
+Rule 1 is needed because the core's own flops are arbitrary until ``rst_n`` has
+reached them. With ``pclk`` running and ``presetn`` released while ``clk`` is
+still stopped, the status crossing could deliver the core's arbitrary snapshot
+(CONFIGURED 1 before any commit), an arbitrary acknowledge could hold BUSY set,
+and once ``clk`` started the core's acknowledge could withdraw a commit that
+software had written.
+
+Release 1.0 has no synchronizer of ``presetn`` in ``clk``. It needs a third
+rule: ``rst_n`` is released no earlier than ``presetn``. A 1.0 core that leaves
+reset first can take an arbitrary request as a commit of the arbitrary holding
+register, set CONFIGURED and accept input with a random noise model.
 
 8.4 A reset alone
 -----------------
+
+The outcome of each reset is given in the table below for release 1.1.
 
 =============  ==============================================================================
 Reset          Outcome
 =============  ==============================================================================
 rst_n alone    Every block in flight and every word not yet output is dropped. The pending
                copy returns to its defaults, CONFIGURED clears and the block accepts no
-               input until a commit reaches the core. A commit whose request was still up
-               when the core left reset is acknowledged but not taken, so BUSY clears and
-               CONFIGURED stays clear until the next commit. Registers on APB are unchanged.
+               input until a commit reaches the core. A commit whose request is still up
+               when the core leaves reset is taken then, as any request that the core finds
+               high: the pending copy loads the holding register, CONFIGURED is set and the
+               acknowledge rises. Registers on APB are unchanged.
 presetn alone  The APB registers return to their reset values. The core keeps its pending
-               copy and goes on. A commit in flight either reached the core before the
-               reset or is lost; BUSY reads set until the core's acknowledge has fallen.
-both           As after power-up.
+               copy and goes on. A commit in flight is taken if the core takes it no later
+               than the second ``clk`` edge after ``presetn`` falls, and is lost otherwise,
+               because the core then holds its acknowledge low and the ``pclk`` side clears
+               the request. BUSY reads set until the core's acknowledge has fallen.
+both           As after power-up, in either release order: the APB registers hold their
+               reset values, CONFIGURED is clear and no commit that was in flight is taken.
 =============  ==============================================================================
+
+Release 1.0 differs in two outcomes. After ``presetn`` alone its core can take
+a commit in flight until it sees the request fall, two ``clk`` edges after the
+``pclk`` side clears it at the third ``pclk`` edge of the reset. After both
+resets a 1.0 core that leaves reset while the request is still up takes it as
+after ``rst_n`` alone, because at the minimum lengths the core can leave reset
+before the ``pclk`` side has cleared the request. The outcome after ``rst_n``
+alone is the same in both releases.
+
+A pulse on ``presetn`` shorter than its minimum length is not a supported
+reset. One that no ``pclk`` edge samples low leaves the ``pclk`` side as it was,
+and delays a commit in flight without losing it. While the core's synchronizer
+reads the pin low, the acknowledge is held low, so a request waits, and it is
+taken once the synchronizer reads high again. A request that was already
+acknowledged sees its acknowledge fall and rise again, and the core loads the
+same holding register a second time.
 
 An APB transfer whose setup phase fell inside the ``pclk`` reset is answered once
 the reset ends: the first access phase seen out of reset is performed and gets
@@ -589,6 +642,14 @@ rises, and the transfer is taken at the third.
   request rose. That edge loads the pending copy, sets CONFIGURED and raises the
   acknowledge, so the commit is taken in the first ``clk`` cycle in which the
   synchronized request reads high.
+- APB reset seen by the core (``tnr_cfg_sync``, release 1.1). The ``presetn``
+  pin enters a two-flop synchronizer in ``clk`` that has no reset and no gate in
+  front of it, as the reset synchronizers do. The core takes a commit, and
+  raises or holds its acknowledge, only while that synchronizer reads the pin
+  high. It reads a change of the pin from the second ``clk`` edge after it, so
+  the third ``clk`` edge after ``presetn`` rises is the first that can take a
+  commit, and the last edge that can take one after ``presetn`` falls is the
+  second.
 - Status (``tnr_status_sync``). After the core logic leaves reset, no snapshot
   is taken for 15 ``clk`` cycles. Counting from the first ``clk`` edge at which
   the core logic is out of reset, the snapshot register is loaded at the 16th
@@ -739,3 +800,79 @@ The figures are those of run r10. The slew at the register clock pins is at
 most 60 ps at TT, and was 27.7 ps.
 The insertion and skew count the register clock pins only, without the clock
 gates and SRAMs, whose clock pins are sinks of the same tree.
+
+11 ECO 1
+========
+
+11.1 Change
+-----------
+
+Release 1.1 is release 1.0 with ECO 1, which lets the two resets be released in
+any order at power-up (section 8.3). The RTL change lies in ``tnr_cfg_sync``: a
+two-flop synchronizer of the ``presetn`` pin in ``clk``
+(``u_apb_release_sync``), and a gate that passes the synchronized request to
+the commit take and to the acknowledge only while that synchronizer reads high.
+Every other part of the block is as released.
+
+The released layout has no spare cells, so the change is made on every layer.
+It is made on the released final database, which the released scripts rebuild,
+and it touches nothing of that database but fill. The netlist change is given
+in the table below. ASAP7's scan flop has only an inverted output, so each
+stage's output goes through an inverter, as synthesis does for the other
+synchronizers.
+
+=====================  ========================  ===============================================
+Cell                   Type                      Connection
+=====================  ========================  ===============================================
+first stage            ``SDFHx1_ASAP7_75t_R``    D from ``presetn`` after its input buffer
+inverter               ``INVx1_ASAP7_75t_R``     first stage to second
+second stage           ``SDFHx1_ASAP7_75t_R``    D from the inverter
+inverter               ``INVx1_ASAP7_75t_R``     second stage to the gate
+gate                   ``AND2x2_ASAP7_75t_R``    synchronized request and synchronizer, to every
+                                                 load that the synchronized request had
+=====================  ========================  ===============================================
+
+11.2 Placement, clock and scan
+------------------------------
+
+Each new cell goes into the fill sites nearest the last stage of the request
+synchronizer, on the site grid and in the row's orientation. The fill that it
+covers is removed, and the sites it leaves open are filled again after routing.
+Both flops are clocked from the nearest leaf buffer of the ``clk`` tree, which
+drives flops only, and take scan enable from the nearest scan flop's net.
+
+The 15 ``clk`` chains hold 547 or 548 flops. Each new flop joins a different
+chain of 547 flops, between two neighbours that the placer joined directly and
+at least ten flops from either end, where it adds the least wire. All chains
+then hold 548 flops but the four that held 547 and took none, and the ports'
+first and last flops stay as released.
+
+Setup, hold and the slew, load and fanout limits are judged at FF, TT and SS,
+each extracted in a session of its own as in the released flow's last stage.
+A miss is repaired by new buffers only, each placed in fill sites in the same
+way, and the changed nets are routed again. Equivalence with the patched RTL is
+the stage's last step.
+
+11.3 Targets
+------------
+
+The ECO is judged against the released final database. Ports, pin shapes,
+pin order, outline and placement are kept, as is the clock tree but for its
+two new sinks. Its own targets are given in the table below, with the reason
+for each bound.
+
+==============  =====  ============================================================
+Figure          Bound  Basis
+==============  =====  ============================================================
+cells_added     20     the five cells of the change and up to five repair buffers,
+                       each with at most one fill cell for a site it leaves open
+cells_removed   100    fill only: the change takes 62 sites and five buffers of
+                       up to five sites take 25 more, and a fill cell covers one
+                       or two sites, with one more at each new cell's edge
+cells_moved     0      no released cell moves
+cells_resized   0      repair adds buffers and sizes no released cell
+nets_rerouted   50     about 12 nets that the change touches (the new nets, the
+                       request, ``presetn``, the clock leaf, scan enable and two
+                       chain links), two for each repair buffer, and neighbours
+                       that the router reroutes beside the new cells
+==============  =====  ============================================================
