@@ -8,8 +8,25 @@ FLOW_HOME ?= /opt/orfs/flow
 
 SHELL := /bin/bash
 
+# ------------------------------------------------------------------------------
+# Levels
+# ------------------------------------------------------------------------------
+
+# The released block is the level tnr. An ECO level is the released RTL and bench with the ECO's patches, and its
+# layout is the released final database with the ECO applied.
+LEVELS     := tnr tnr_eco1
+LEVEL      ?= tnr
+BUILD_ROOT ?= build
+BUILD      ?= $(BUILD_ROOT)/$(LEVEL)
+FROZEN_BUILD ?= $(BUILD_ROOT)/tnr
+
+ifeq ($(LEVEL),tnr)
 DESIGN ?= design.json
-BUILD  ?= build/tnr
+else
+DESIGN ?= eco/$(LEVEL).json
+endif
+
+export FROZEN_BUILD
 
 json_field = $(shell python3 -c 'import json, sys; v = json.load(open(sys.argv[1]))$(1); print(" ".join(v) if isinstance(v, list) else v)' $(DESIGN) 2>/dev/null)
 
@@ -82,6 +99,35 @@ FORCE:
 FLOW_COMMON := flow/common.tcl $(SDC_FILES) tools/tools.mk
 
 # ------------------------------------------------------------------------------
+# ECO sources
+# ------------------------------------------------------------------------------
+
+# The ECO's design file names a patched copy of the released RTL and bench, made here in the build folder, so that
+# rtl/ and tb/ stay as released.
+ifneq ($(LEVEL),tnr)
+ECO_SRC     := $(patsubst %/rtl/$(TOP).sv,%,$(filter %/rtl/$(TOP).sv,$(RTL_FILES)))
+ECO_PATCHES := $(sort $(wildcard eco/$(LEVEL).*.patch))
+ECO_FILES   := $(filter $(ECO_SRC)/%,$(RTL_FILES) $(call json_field,["bench"]["files"]))
+
+$(ECO_SRC)/patched: $(wildcard rtl/*.sv rtl/models/*.sv tb/*.sv tb/*.svh) $(ECO_PATCHES)
+	@rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)
+	@cp -r rtl tb $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+	    patch -p1 -d $(ECO_SRC) --forward --quiet --no-backup-if-mismatch < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	@touch $@
+
+ECO_READY   := $(ECO_SRC)/patched
+
+$(ECO_FILES): $(ECO_READY) ;
+
+eco-src: $(ECO_SRC)/patched
+
+.PHONY: eco-src
+endif
+
+# ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
 
@@ -109,7 +155,6 @@ $(BUILD)/scan_stitch.sum:  $(BUILD)/global_place.odb flow/scan_stitch.tcl $(FLOW
 $(BUILD)/detail_place.sum: $(BUILD)/scan_stitch.odb flow/detail_place.tcl $(FLOW_COMMON) FORCE ; $(write_sum)
 $(BUILD)/cts.sum:          $(BUILD)/detail_place.odb flow/cts.tcl        $(FLOW_COMMON) FORCE ; $(write_sum)
 $(BUILD)/route.sum:        $(BUILD)/cts.odb          flow/route.tcl      $(FLOW_COMMON) FORCE ; $(write_sum)
-$(BUILD)/final.sum:        $(BUILD)/route.odb        flow/eco.tcl        $(FLOW_COMMON) FORCE ; $(write_sum)
 
 define run_stage
 	@echo "stage $(1)"
@@ -121,9 +166,24 @@ endef
 $(foreach stage,$(STAGES),$(BUILD)/$(stage).odb): $(BUILD)/%.odb: $(BUILD)/%.sum
 	$(call run_stage,$*)
 
+ifeq ($(LEVEL),tnr)
 # The ECO stage writes the final database, or passes the routed one on where nothing is left to repair.
+$(BUILD)/final.sum: $(BUILD)/route.odb flow/eco.tcl $(FLOW_COMMON) FORCE ; $(write_sum)
+
 $(BUILD)/final.odb: $(BUILD)/final.sum
 	$(call run_stage,eco)
+else
+# The released layout, rebuilt by its own rules, then the ECO stage on it
+$(FROZEN_BUILD)/final.def: FORCE
+	@$(MAKE) --no-print-directory LEVEL=tnr BUILD=$(FROZEN_BUILD) DESIGN=design.json eco
+
+$(BUILD)/final.sum: $(FROZEN_BUILD)/final.def $(BUILD)/synth.v flow/$(LEVEL).tcl $(FLOW_COMMON) FORCE ; $(write_sum)
+
+# Equivalence with the patched RTL is the stage's last step.
+$(BUILD)/final.odb: $(BUILD)/final.sum
+	$(call run_stage,$(LEVEL))
+	@$(EQUIV_RUN) $(BUILD)/final.def || { rm -f $(BUILD)/final.odb; false; }
+endif
 
 # ------------------------------------------------------------------------------
 # GDS and views
@@ -220,13 +280,28 @@ early: $(BUILD)/detail_place.odb
 # The project's own checks
 # ------------------------------------------------------------------------------
 
+# An ECO keeps the released floorplan, so its floorplan check reads the released one.
+ifeq ($(LEVEL),tnr)
 FLOORPLAN_DEF ?= $(BUILD)/floorplan.def
+GRID_BUILD    := $(BUILD)
+BENCH_DIR     := tb
+else
+FLOORPLAN_DEF ?= $(FROZEN_BUILD)/floorplan.def
+GRID_BUILD    := $(FROZEN_BUILD)
+BENCH_DIR     := $(ECO_SRC)/tb
+endif
+ifeq ($(LEVEL),tnr)
 PLACED_DEF    ?= $(BUILD)/detail_place.def
+EQUIV_LAYOUT  := $(BUILD)/detail_place.odb
+else
+PLACED_DEF    ?= $(BUILD)/final.def
+EQUIV_LAYOUT  := $(BUILD)/final.odb
+endif
 FANOUT_SCOPES := u_search u_update
 STAGE_SCOPE   := u_update
 
 # The stitched, placed netlist against the RTL, with scan enable low and the scan outputs left out
-equiv: $(BUILD)/detail_place.odb
+equiv: $(EQUIV_LAYOUT)
 	$(EQUIV_RUN) $(PLACED_DEF)
 
 check-floorplan:
@@ -292,22 +367,22 @@ FOUR_STATE_RTL ?= $(RTL_FILES)
 SCAN_CLOCKS    := clk pclk
 
 # Every chain traced in the netlist, shifted with both clocks running
-scan-shift:
+scan-shift: $(ECO_READY)
 	@rm -rf $(SIM_DIR)/scan_shift
 	@start=$$SECONDS; log=$(SIM_DIR)/scan_shift/sim.log; \
 	python3 scripts/scan_shift.py --netlist $(NETLIST) --models $(KIT_MODELS) --macros $(MACRO_MODELS) \
-	    --bench tb/tnr_scan_tb.sv --clocks $(SCAN_CLOCKS) --out $(SIM_DIR)/scan_shift || exit 1; \
+	    --bench $(BENCH_DIR)/tnr_scan_tb.sv --clocks $(SCAN_CLOCKS) --out $(SIM_DIR)/scan_shift || exit 1; \
 	status=0; $(call sim_run,$(SIM_DIR)/scan_shift/sources.f,tnr_scan_tb) > $$log 2>&1 || status=1; \
 	grep -E '^(mismatch|scan shift)' $$log || tail -5 $$log; \
 	grep -q '^scan shift: pass' $$log || status=1; \
 	echo "scan shift: exit $$status in $$((SECONDS - start)) s, log in $$log"; exit $$status
 
 # Control outputs from an unknown start through both resets, on the RTL and the netlist
-four-state:
+four-state: $(ECO_READY)
 	@rm -rf $(SIM_DIR)/four_state
 	@start=$$SECONDS; \
 	python3 scripts/four_state.py --netlist $(NETLIST) --rtl $(FOUR_STATE_RTL) --models $(KIT_MODELS) \
-	    --macros $(MACRO_MODELS) --bench tb/tnr_xstate_tb.sv --out $(SIM_DIR)/four_state || exit 1; \
+	    --macros $(MACRO_MODELS) --bench $(BENCH_DIR)/tnr_xstate_tb.sv --out $(SIM_DIR)/four_state || exit 1; \
 	status=0; \
 	for run in rtl netlist; do \
 	    log=$(SIM_DIR)/four_state/$$run.log; \
@@ -343,22 +418,35 @@ test-sim-checks:
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# The IR feed points in signoff/tnr.toml are generated from the power grid of a build. make signoff stops before the
-# long stages where the committed ones no longer fit that grid.
-power-sources: $(BUILD)/pdn.odb
-	python3 scripts/power_sources.py $(BUILD)/pdn.def signoff/tnr.toml
+# The IR feed points in each level's sign-off configuration are generated from the power grid of the released
+# build, which an ECO keeps. make signoff stops before the long stages where the committed ones no longer fit it.
+power-sources: $(GRID_BUILD)/pdn.odb
+	for level in $(LEVELS); do python3 scripts/power_sources.py $(GRID_BUILD)/pdn.def signoff/$$level.toml || exit 1; done
 
-check-power-sources: $(BUILD)/pdn.odb
-	python3 scripts/power_sources.py --check $(BUILD)/pdn.def signoff/tnr.toml
+check-power-sources: $(GRID_BUILD)/pdn.odb
+	python3 scripts/power_sources.py --check $(GRID_BUILD)/pdn.def signoff/$(LEVEL).toml
 
 .PHONY: power-sources check-power-sources
 
 # Every stage to the GDS, the views and the hand-off set, then sign-off and the project's own checks on the final
-# layout, the read-back of the hand-off set among them. Each part runs whatever the others gave, and the target
-# fails where any part failed. SIGNOFF_ARGS=--record renews runs/signoff.csv.
-signoff: check-power-sources $(BUILD)/tnr.gds $(VIEWS) $(HANDOFF_LIST)
+# layout, the read-back of the hand-off set among them, for the released block and then each ECO level. Each part
+# runs whatever the others gave, and the target fails where any part failed. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv.
+signoff:
+	@status=0; for level in $(LEVELS); do \
+	    echo "=== level $$level"; \
+	    $(MAKE) --no-print-directory LEVEL=$$level BUILD=$(BUILD_ROOT)/$$level signoff-level || status=1; \
+	done; exit $$status
+
+ifeq ($(LEVEL),tnr)
+SIGNOFF_VARS := -D build=$(BUILD)
+else
+SIGNOFF_VARS := -D build=$(BUILD) -D frozen=$(FROZEN_BUILD)
+endif
+
+signoff-level: check-power-sources $(BUILD)/tnr.gds $(VIEWS) $(HANDOFF_LIST)
 	@status=0; \
-	$(SIGNOFF) run -j $(THREADS) signoff/tnr.toml -D build=$(BUILD) --out $(BUILD)/signoff $(SIGNOFF_ARGS) \
+	$(SIGNOFF) run -j $(THREADS) signoff/$(LEVEL).toml $(SIGNOFF_VARS) --out $(BUILD)/signoff $(SIGNOFF_ARGS) \
 	    > $(BUILD)/signoff.log 2>&1 || status=1; \
 	grep -E '^\s+fail|^figures|^SIGNOFF' $(BUILD)/signoff.log; \
 	for check in check-floorplan check-fanout check-stages check-slvt check-clock scan-shift four-state handoff-check; do \
@@ -367,7 +455,7 @@ signoff: check-power-sources $(BUILD)/tnr.gds $(VIEWS) $(HANDOFF_LIST)
 	done; \
 	exit $$status
 
-.PHONY: signoff
+.PHONY: signoff signoff-level
 
 # ------------------------------------------------------------------------------
 # Each check seen to fail on a bad input
