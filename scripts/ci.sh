@@ -62,6 +62,11 @@ part equiv           check   "$MAKE" --no-print-directory equiv
 part early           signoff "$SIGNOFF" run -j "$THREADS" signoff/tnr.toml --early "$PLACED_DEF" --out build/signoff/early
 part check-floorplan check   "$MAKE" --no-print-directory check-floorplan
 
+# ECO 1: the patched RTL's bench, and its synthesized netlist against the constraints
+part eco1-synth      build   "$MAKE" --no-print-directory LEVEL=tnr_eco1 synth
+part eco1-function   signoff "$SIGNOFF" run -j "$THREADS" signoff/tnr_eco1.toml --only lock,design,bench --out build/signoff/ci_eco1
+part eco1-early      signoff "$SIGNOFF" run -j "$THREADS" signoff/tnr_eco1.toml --early build/tnr_eco1/synth.v --out build/signoff/early_eco1
+
 echo
 echo "=== summary"
 printf '%s\n' "${summary[@]}"
