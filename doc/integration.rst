@@ -191,24 +191,32 @@ Specification, section 8.2). The top can therefore assert and release either
 reset at any phase of its clock. The requirements on the top are given in the
 table below.
 
-========  =============================================================  ==========================
-Item      Requirement                                                    Stated in
-========  =============================================================  ==========================
-rst_n     low for at least 8 cycles of ``clk``, with ``clk`` running     Specification, section 8.3
-presetn   low for at least 4 cycles of ``pclk``, with ``pclk`` running   Specification, section 8.3
-Power-up  both asserted, ``rst_n`` released no earlier than ``presetn``  Specification, section 8.3
-========  =============================================================  ==========================
+========  =================================================================  ==========================
+Item      Requirement                                                        Stated in
+========  =================================================================  ==========================
+rst_n     low for at least 8 cycles of ``clk``, with ``clk`` running         Specification, section 8.3
+presetn   low for at least 4 cycles of ``pclk``, with ``pclk`` running       Specification, section 8.3
+Power-up  both asserted; ``clk`` runs through the minimum length of          Specification, section 8.3
+          ``rst_n`` before ``presetn`` is released; ``pclk`` may start late
+Release   1.1: in any order and at any phase. 1.0: ``rst_n`` no earlier      Specification, section 8.3
+          than ``presetn``
+========  =================================================================  ==========================
 
 From the third edge of its clock after a reset pin falls, the handshake
 outputs of that domain are low until the reset is released (Astilbe-TNR
 Interface, section 5). A core reset can therefore cut a block's 64 output words
 short.
 
-The power-up order protects the configuration crossing. Until ``presetn`` has
-reached them, the ``pclk`` flops hold arbitrary values, and one of them is the
-crossing's request. If the top released ``rst_n`` first, such a request could
-reach a core that had already left its shorter reset, and be taken as a commit
-of an arbitrary configuration.
+Until ``presetn`` has reached them, the ``pclk`` flops hold arbitrary values,
+and the configuration crossing's request and holding register are among them.
+In release 1.1 the core samples ``presetn`` through a synchronizer of its own in
+``clk`` and takes no commit while it reads the pin low, so a top whose APB clock
+starts after the core clock, or whose reset controller releases ``rst_n`` first,
+needs no sequencing of its own. ``clk`` must still run while ``rst_n`` is low,
+before ``presetn`` is released, because the core's own crossing flops are
+arbitrary until then. A top that takes release 1.0 must release ``rst_n`` no
+earlier than ``presetn``, or a core that leaves reset first can take an
+arbitrary request as a commit of an arbitrary configuration.
 
 Once both domains have been reset, each reset can be used alone. A core reset
 drops the blocks in flight and the words not yet output, returns the core's

@@ -198,8 +198,18 @@ previous frame's last output word.
 
 The reset behaviour and the minimum lengths are specified in the specification,
 section 8. In short, ``rst_n`` must be held low for at least 8 cycles of ``clk``
-and ``presetn`` for at least 4 cycles of ``pclk``, with both clocks running. At
-power-up both are asserted and ``rst_n`` is released no earlier than ``presetn``.
+and ``presetn`` for at least 4 cycles of ``pclk``, with the clock of each
+running. At power-up both are asserted, ``clk`` runs through the minimum length
+of ``rst_n`` before ``presetn`` is released, and ``pclk`` through the minimum
+length of ``presetn``, so ``pclk`` may start late. In release 1.1 the two resets
+can then be released in any order and at any phase. Release 1.0 also needs
+``rst_n`` released no earlier than ``presetn``.
+
+The core takes a commit only while its own synchronizer of ``presetn`` reads
+the pin high (release 1.1), so the first ``clk`` edge that can take a commit is
+the third after ``presetn`` rises (specification, section 8.5). The outcome of
+each reset alone and of both, for each release, is given in the specification,
+section 8.4.
 Every handshake output (``in_ready``, ``win_ready``, ``hist_ready``,
 ``out_valid``, ``pready``, ``pslverr``) is low from the third clock edge after
 its domain's reset pin falls until the reset has been released, and the logic
