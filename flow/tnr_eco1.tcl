@@ -63,10 +63,10 @@ lassign [eco_centre $request_stage] target_x target_y
 global_route -start_incremental
 
 set first_stage  [new_cell $flop {u_cfg_sync.u_apb_release_sync.sync_q[0]$_DFF_P_}]
-set first_turn   [new_cell $inverter eco1_apb_release_turn]
+set first_turn   [new_cell $inverter eco1_release_inverter_0]
 set second_stage [new_cell $flop {u_cfg_sync.u_apb_release_sync.sync_q[1]$_DFF_P_}]
-set second_turn  [new_cell $inverter eco1_apb_released]
-set gate         [new_cell $and_gate eco1_req_open]
+set second_turn  [new_cell $inverter eco1_release_inverter_1]
+set gate         [new_cell $and_gate eco1_request_gate]
 
 set removed_fill 0
 foreach inst [list $first_stage $first_turn $second_stage $second_turn $gate] {
