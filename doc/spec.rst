@@ -607,10 +607,10 @@ alone is the same in both releases.
 A pulse on ``presetn`` shorter than its minimum length is not a supported
 reset. One that no ``pclk`` edge samples low leaves the ``pclk`` side as it was,
 and delays a commit in flight without losing it. While the core's synchronizer
-reads the pin low, the acknowledge is held low, so a request waits, and it is
-taken once the synchronizer reads high again. A request that was already
-acknowledged sees its acknowledge fall and rise again, and the core loads the
-same holding register a second time.
+reads the pin low, the acknowledge does not rise, so a request waits, and it is
+taken once the synchronizer reads high again. An acknowledge that has already
+risen stays up until the request falls, so nothing is taken twice and BUSY
+clears once, as after an undisturbed commit.
 
 An APB transfer whose setup phase fell inside the ``pclk`` reset is answered once
 the reset ends: the first access phase seen out of reset is performed and gets
@@ -645,11 +645,11 @@ rises, and the transfer is taken at the third.
 - APB reset seen by the core (``tnr_cfg_sync``, release 1.1). The ``presetn``
   pin enters a two-flop synchronizer in ``clk`` that has no reset and no gate in
   front of it, as the reset synchronizers do. The core takes a commit, and
-  raises or holds its acknowledge, only while that synchronizer reads the pin
-  high. It reads a change of the pin from the second ``clk`` edge after it, so
-  the third ``clk`` edge after ``presetn`` rises is the first that can take a
-  commit, and the last edge that can take one after ``presetn`` falls is the
-  second.
+  raises its acknowledge, only while that synchronizer reads the pin high. An
+  acknowledge that is up falls with the request alone. The synchronizer reads a
+  change of the pin from the second ``clk`` edge after it, so the third ``clk``
+  edge after ``presetn`` rises is the first that can take a commit, and the
+  last edge that can take one after ``presetn`` falls is the second.
 - Status (``tnr_status_sync``). After the core logic leaves reset, no snapshot
   is taken for 15 ``clk`` cycles. Counting from the first ``clk`` edge at which
   the core logic is out of reset, the snapshot register is loaded at the 16th
@@ -810,9 +810,10 @@ gates and SRAMs, whose clock pins are sinks of the same tree.
 Release 1.1 is release 1.0 with ECO 1, which lets the two resets be released in
 any order at power-up (section 8.3). The RTL change lies in ``tnr_cfg_sync``: a
 two-flop synchronizer of the ``presetn`` pin in ``clk``
-(``u_apb_release_sync``), and a gate that passes the synchronized request to
-the commit take and to the acknowledge only while that synchronizer reads high.
-Every other part of the block is as released.
+(``u_apb_release_sync``), a gate that passes the synchronized request to the
+commit take only while that synchronizer reads high, and an acknowledge that
+rises only then and, once up, follows the request alone. Every other part of
+the block is as released.
 
 The released layout has no spare cells, so the change is made on every layer.
 It is made on the released final database, which the released scripts rebuild,
@@ -828,18 +829,24 @@ first stage            ``SDFHx1_ASAP7_75t_R``    D from ``presetn`` after its in
 inverter               ``INVx1_ASAP7_75t_R``     first stage to second
 second stage           ``SDFHx1_ASAP7_75t_R``    D from the inverter
 inverter               ``INVx1_ASAP7_75t_R``     second stage to the gate
-gate                   ``AND2x2_ASAP7_75t_R``    synchronized request and synchronizer, to every
-                                                 load that the synchronized request had
+gate                   ``AND2x2_ASAP7_75t_R``    synchronized request and synchronizer, to the
+                                                 commit take (pending copy's clock gate and
+                                                 CONFIGURED)
+acknowledge gate       ``AOI21x1_ASAP7_75t_R``   (synchronizer or acknowledge) and request, from
+                                                 the three registers' inverted outputs, to the
+                                                 acknowledge's next state in place of the request
 =====================  ========================  ===============================================
 
 11.2 Placement, clock and scan
 ------------------------------
 
 Each new cell goes into the fill sites nearest the last stage of the request
-synchronizer, on the site grid and in the row's orientation. The fill that it
-covers is removed, and the sites it leaves open are filled again after routing.
-Both flops are clocked from the nearest leaf buffer of the ``clk`` tree, which
-drives flops only, and take scan enable from the nearest scan flop's net.
+synchronizer, in the row's orientation, with its left edge on a fill cell's
+edge, so that only its right edge can split a fill cell. The fill that it
+covers is removed, and the site it leaves open is filled again after routing.
+Both flops are clocked from the nearest leaf buffer that clocks scan flops and
+reaches the ``clk`` port through buffers alone, so never from below a clock
+gate or from ``pclk``, and take scan enable from the nearest scan flop's net.
 
 The 15 ``clk`` chains hold 547 or 548 flops. Each new flop joins a different
 chain of 547 flops, between two neighbours that the placer joined directly and
@@ -864,14 +871,17 @@ for each bound.
 ==============  =====  ============================================================
 Figure          Bound  Basis
 ==============  =====  ============================================================
-cells_added     20     the five cells of the change and up to five repair buffers,
-                       each with at most one fill cell for a site it leaves open
-cells_removed   100    fill only: the change takes 62 sites and five buffers of
-                       up to five sites take 25 more, and a fill cell covers one
-                       or two sites, with one more at each new cell's edge
+cells_added     24     the six cells of the change and up to six repair buffers,
+                       one for each endpoint whose paths the change makes new (the
+                       second stage, the two spliced scan inputs, the acknowledge,
+                       CONFIGURED and the pending copy's clock gate), each with at
+                       most one fill cell for the site it leaves open
+cells_removed   103    fill only, and each removed fill cell covers at least one
+                       site of a new cell: the change takes 73 sites, and six
+                       buffers of up to five sites take 30 more
 cells_moved     0      no released cell moves
 cells_resized   0      repair adds buffers and sizes no released cell
-nets_rerouted   50     about 12 nets that the change touches (the new nets, the
+nets_rerouted   50     about 14 nets that the change touches (the new nets, the
                        request, ``presetn``, the clock leaf, scan enable and two
                        chain links), two for each repair buffer, and neighbours
                        that the router reroutes beside the new cells

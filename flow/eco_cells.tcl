@@ -64,8 +64,9 @@ proc eco_free_runs {fill} {
 
 proc eco_by_x {first second} { expr {[[$first getBBox] xMin] - [[$second getBBox] xMin]} }
 
-# The new cell goes into the free stretch nearest the point, on the site grid and in the row's orientation. The fill
-# it covers is removed, and the sites it leaves open are filled again after routing.
+# The new cell goes into the free stretch nearest the point, in the row's orientation, with its left edge on a fill
+# cell's, so that only its right edge can split a fill cell. The fill it covers is removed, and the site it leaves
+# open is filled again after routing.
 proc place_in_fill {inst x y} {
     set master [$inst getMaster]
     set width  [$master getWidth]
@@ -73,17 +74,14 @@ proc place_in_fill {inst x y} {
     foreach height {5000 10000 20000 40000} {
         dict for {row_y entry} [eco_rows_near $y $height] {
             lassign $entry row fill_cells
-            set site [[$row getSite] getWidth]
-            lassign [$row getOrigin] row_x
             foreach run [eco_free_runs $fill_cells] {
                 lassign $run start end fill
-                if {$end - $start < $width} continue
-                set left [expr {min(max($x - $width / 2, $start), $end - $width)}]
-                set left [expr {$row_x + (($left - $row_x + $site - 1) / $site) * $site}]
-                if {$left + $width > $end} { set left [expr {$left - $site}] }
-                if {$left < $start} continue
-                set cost [expr {abs($left + $width / 2 - $x) + abs($row_y - $y)}]
-                if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $row $left $fill] }
+                foreach cell $fill {
+                    set left [[$cell getBBox] xMin]
+                    if {$left + $width > $end} break
+                    set cost [expr {abs($left + $width / 2 - $x) + abs($row_y - $y)}]
+                    if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $row $left $fill] }
+                }
             }
         }
         if {$best ne ""} break
@@ -112,14 +110,41 @@ proc place_in_fill {inst x y} {
 # Clock and scan enable
 # ------------------------------------------------------------------------------
 
-# The leaf buffer nearest a point among those that drive flops of the clock's ungated tree
+# The buffer that drives a net, where a buffer drives it
+proc eco_buffer_driver {net} {
+    foreach pin [$net getITerms] {
+        if {![$pin isOutputSignal]} continue
+        set inst [$pin getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} { return $inst }
+    }
+    return ""
+}
+
+# Whether a net reaches the clock port through buffers alone, so that no clock gate lies above it
+proc eco_on_port_tree {net port} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        foreach bterm [$net getBTerms] { if {[$bterm getName] eq $port} { return 1 } }
+        set buffer [eco_buffer_driver $net]
+        if {$buffer eq ""} { return 0 }
+        set net [[$buffer findITerm A] getNet]
+        if {$net eq "NULL"} { return 0 }
+    }
+    return 0
+}
+
+# The leaf buffer nearest a point among those that clock scan flops straight from the clock port's buffer tree.
+# Nets below a clock gate or on another clock are passed over, whatever their names.
 proc nearest_leaf_net {clock x y} {
+    set leaves [dict create]
+    foreach inst [[eco_block] getInsts] {
+        if {![string match SDF* [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm CLK] getNet]
+        if {$net ne "NULL"} { dict set leaves $net 1 }
+    }
     set best {}
-    foreach net [[eco_block] getNets] {
-        if {![string match "clknet_leaf_*_$clock" [$net getName]]} continue
-        set driver ""
-        foreach pin [$net getITerms] { if {[$pin isOutputSignal]} { set driver [$pin getInst] } }
-        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    foreach net [dict keys $leaves] {
+        set driver [eco_buffer_driver $net]
+        if {$driver eq "" || ![eco_on_port_tree $net $clock]} continue
         lassign [eco_centre $driver] driver_x driver_y
         set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
         if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $net] }

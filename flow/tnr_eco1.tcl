@@ -11,6 +11,7 @@ set work     $build/hold/tnr_eco1.odb
 set flop     SDFHx1_ASAP7_75t_R
 set inverter INVx1_ASAP7_75t_R
 set and_gate AND2x2_ASAP7_75t_R
+set aoi_gate AOI21x1_ASAP7_75t_R
 set end_gap  10
 
 read_timing_views
@@ -37,17 +38,33 @@ proc new_cell {master name} {
 # Released logic found by query
 # ------------------------------------------------------------------------------
 
-# The request synchronizer's last stage has only QN, so the synchronized request is the net of the inverter on it.
+# The request synchronizer's last stage has only QN, so the synchronized request is the net of the one inverter on
+# it, and every load of the request is behind that inverter.
 set request_stage [find_inst {u_cfg_sync.u_req_sync.sync_q[1]$_DFF_P_}]
-set request_net   ""
-foreach pin [[[$request_stage findITerm QN] getNet] getITerms] {
-    if {[string match INV* [[[$pin getInst] getMaster] getName]] && [$pin isInputSignal]} {
-        set request_net [[eco_output [$pin getInst]] getNet]
+set request_n_net [[$request_stage findITerm QN] getNet]
+set inverters {}
+foreach pin [$request_n_net getITerms] {
+    if {![$pin isInputSignal] || [[$pin getMTerm] getName] eq "SI"} continue
+    if {![string match INV* [[[$pin getInst] getMaster] getName]]} {
+        error "eco: the request synchronizer also drives [[$pin getInst] getName]"
     }
+    lappend inverters [$pin getInst]
 }
-if {$request_net eq ""} { error "eco: no inverter after the request synchronizer" }
+if {[llength $inverters] != 1} { error "eco: [llength $inverters] inverters after the request synchronizer, expected 1" }
+set request_net   [[eco_output [lindex $inverters 0]] getNet]
 set request_loads [lmap pin [$request_net getITerms] { if {[$pin isInputSignal]} { set pin } else continue }]
 puts "eco: synchronized request [$request_net getName] with [llength $request_loads] loads"
+
+# The acknowledge's next state is the one load of the request that reaches the acknowledge register's D.
+set ack_stage [find_inst {u_cfg_sync.ack_q$_DFF_P_}]
+set ack_n_net [[$ack_stage findITerm QN] getNet]
+set ack_input ""
+foreach pin $request_loads {
+    if {[[eco_output [$pin getInst]] getNet] eq [[$ack_stage findITerm D] getNet]} { set ack_input $pin }
+}
+if {$ack_input eq ""} { error "eco: no load of the request drives the acknowledge register" }
+set take_loads [lsearch -all -inline -not -exact $request_loads $ack_input]
+puts "eco: acknowledge next state through [[$ack_input getInst] getName], commit take through [llength $take_loads] loads"
 
 # The APB reset pin after its input buffer, as the pclk synchronizer's first stage takes it
 set apb_first    [find_inst {u_prst_sync.u_sync.sync_q[0]$_DFF_P_}]
@@ -62,14 +79,17 @@ lassign [eco_centre $request_stage] target_x target_y
 
 global_route -start_incremental
 
-set first_stage  [new_cell $flop {u_cfg_sync.u_apb_release_sync.sync_q[0]$_DFF_P_}]
+# Register names as synthesis of the patched RTL gives them, escaped as the released layout stores them
+set first_stage  [new_cell $flop {u_cfg_sync.u_apb_release_sync.sync_q\[0\]$_DFF_P_}]
 set first_turn   [new_cell $inverter eco1_release_inverter_0]
-set second_stage [new_cell $flop {u_cfg_sync.u_apb_release_sync.sync_q[1]$_DFF_P_}]
+set second_stage [new_cell $flop {u_cfg_sync.u_apb_release_sync.sync_q\[1\]$_DFF_P_}]
 set second_turn  [new_cell $inverter eco1_release_inverter_1]
 set gate         [new_cell $and_gate eco1_request_gate]
+set hold_gate    [new_cell $aoi_gate eco1_ack_gate]
+set new_cells    [list $first_stage $first_turn $second_stage $second_turn $gate $hold_gate]
 
 set removed_fill 0
-foreach inst [list $first_stage $first_turn $second_stage $second_turn $gate] {
+foreach inst $new_cells {
     incr removed_fill [place_in_fill $inst $target_x $target_y]
 }
 
@@ -82,6 +102,7 @@ set second_in    [new_net eco1_apb_release_d1]
 set second_out   [new_net eco1_apb_release_q1_n]
 set released_net [new_net eco1_apb_released]
 set open_net     [new_net eco1_req_open]
+set ack_next     [new_net eco1_ack_next]
 
 [$first_stage findITerm D] connect $presetn_net
 [$first_stage findITerm QN] connect $first_out
@@ -92,14 +113,22 @@ set open_net     [new_net eco1_req_open]
 [$second_turn findITerm A] connect $second_out
 [$second_turn findITerm Y] connect $released_net
 
-# Every load of the synchronized request, the acknowledge and the commit take, moves behind the gate.
-foreach pin $request_loads {
+# The commit take moves behind the gate. The acknowledge rises only with the gate open, and once up follows the
+# request alone: (apb_released | ack_q) & req_sync, from the three registers' inverted outputs.
+foreach pin $take_loads {
     $pin disconnect
     $pin connect $open_net
 }
 [$gate findITerm A] connect $request_net
 [$gate findITerm B] connect $released_net
 [$gate findITerm Y] connect $open_net
+
+$ack_input disconnect
+$ack_input connect $ack_next
+[$hold_gate findITerm A1] connect $second_out
+[$hold_gate findITerm A2] connect $ack_n_net
+[$hold_gate findITerm B] connect $request_n_net
+[$hold_gate findITerm Y] connect $ack_next
 
 # ------------------------------------------------------------------------------
 # Clock, scan enable and chains
@@ -140,7 +169,7 @@ global_route -end_incremental
 route_and_fill tnr_eco1_drc.rpt
 write_db $work
 write_def [file rootname $work].def
-puts "eco: 5 cells added, $removed_fill fill cells removed"
+puts "eco: [llength $new_cells] cells added, $removed_fill fill cells removed"
 
 # ------------------------------------------------------------------------------
 # Timing, one corner a session
@@ -188,7 +217,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
     if {$violations == 0} break
 }
-if {$violations > 0} { puts "eco: violations left after $eco_rounds rounds" }
+
+# A miss that the rounds leave stops the stage, with the work database kept for a look.
+if {$violations > 0} { error "eco: violations left after $eco_rounds rounds, see $work" }
 
 # ------------------------------------------------------------------------------
 # Final database

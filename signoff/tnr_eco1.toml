@@ -35,11 +35,11 @@ reason = "an all-layer ECO in fill sites: fill gives way to the new cells, and t
 # Targets of the change, derived in the specification's section on ECO 1
 [[goal]]
 figure = "cells_added"
-max    = 20
+max    = 24
 
 [[goal]]
 figure = "cells_removed"
-max    = 100
+max    = 103
 
 [[goal]]
 figure = "cells_moved"
