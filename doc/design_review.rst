@@ -11,7 +11,10 @@ changes, and the budgets. A second reading of the plan added the cases R1 to R6.
 The change to eight absolute-difference units a column and a 64-cycle slot was
 reviewed twice more: once on the plan (G1 to G5) and once on the changed
 specification by a reviewer who had only the requirements, the specification
-and the interface (C1 to C12), as section 5 records.
+and the interface (C1 to C12), as section 5 records. ECO 1, which lets the
+resets be released in any order, was reviewed on its plan (H1 to H4) and then,
+as a change, by a reviewer who had only the requirements, the specification and
+the change (J1 to J4), as section 6 records.
 Each row below gives the failing case, its severity, the fix now in the
 specification, and the bench run or flow step that covers it. Bench runs are
 named as in the verification plan.
@@ -272,3 +275,64 @@ below.
      - At power-up rst_n is released no earlier than presetn (8.3, interface 5); found by the project's four-state simulation
      - four-state simulation of the RTL and of the netlist
 
+
+6 ECO 1
+=======
+
+ECO 1 adds a synchronizer of ``presetn`` in ``clk`` that gates the core's
+commit take, so that the resets can be released in any order at power-up
+(specification, sections 8.3 to 8.5 and 11). One pass on the plan found H1 to
+H4. A reviewer then worked concrete cases through the changed specification,
+the RTL patch and the layout script, with simulations of their own of the
+patched crossing, and found J1 to J4. The cases and their settlement are listed
+in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - With pclk running and presetn released while clk is still stopped, no core flop has been reset: STATUS can take the core's arbitrary snapshot, an arbitrary acknowledge holds BUSY, and the core's unsettled acknowledge can withdraw a commit once clk starts
+     - high
+     - clk must run while rst_n is low for its minimum length before presetn is released; only pclk may start late (8.3, interface 5, integration notes 4)
+     - the power-up runs start pclk late and never clk (verification plan)
+   * - H2
+     - Two new flops on one chain break the chains' balance of one flop
+     - low
+     - One new flop on each of two chains of 547 flops, at least ten flops from either end (11.2)
+     - scan check and scan shift simulation on the ECO's final netlist
+   * - H3
+     - A presetn pulse that the pclk side misses loses a commit in flight silently, with CONFIGURED already 1 on the APB side's view
+     - low
+     - The acknowledge does not rise while the synchronizer reads low, so the request waits and is taken afterwards (8.4, 8.5)
+     - short presetn pulse during a commit in the bench (verification plan)
+   * - H4
+     - Section 8.4 said that a commit whose request is up when the core leaves reset is acknowledged but not taken; the RTL and the reset sweep take it
+     - medium
+     - The specification states the outcome that the RTL and the bench have, for both releases (8.4)
+     - reset sweep outcome rules, cited from 8.4
+   * - J1
+     - The leaf buffer was chosen by net name, and nets below the pending copy's clock gate (pend_clk) and the holding register's (hold_clk, on pclk) match the name pattern. From pend_clk the synchronizer stops with the core's reset, the take never opens, and every rst_n-first power-up hangs
+     - high
+     - The leaf is the nearest buffer that clocks scan flops and reaches the clk port through buffers alone (11.2); the run takes clknet_leaf_35_clk, the request synchronizer's own leaf
+     - ECO stage log, scan check (chain clocks), power-up runs on the final netlist in gate-level simulation
+   * - J2
+     - With the acknowledge held low whenever the synchronizer reads low, a presetn pulse that no pclk edge samples makes an acknowledged request's acknowledge fall and rise, BUSY reads clear, set and clear, and a commit written in the gap trips the holding register's assertion and gets pslverr
+     - low
+     - The acknowledge rises only while the synchronizer reads high and, once up, follows the request alone (8.4, 8.5); one more gate in the ECO
+     - short presetn pulses in the bench with BUSY polled and the holding register's assertion on
+   * - J3
+     - A cell placed on the site grid can split a fill cell at both edges, so the added-cell bound did not hold for even-width cells
+     - low
+     - Each new cell's left edge is put on a fill cell's edge, so only its right edge can split one (11.2); the bounds were derived again for six cells (11.3)
+     - sign-off's frozen figures against the goals
+   * - J4
+     - The ECO stage wrote the final database with violations left after its rounds
+     - low
+     - The stage stops with an error and keeps the work database
+     - ECO stage
