@@ -24,13 +24,13 @@ gds   = "$build/tnr.gds"
 # Frozen layout
 # ------------------------------------------------------------------------------
 
-# Everything that the top has built around is kept. The ECO adds cells only in fill sites, so fill is excepted from
-# the placement, and the two new synchronizer flops are new sinks of the clock tree.
+# Everything that the top has built around is kept. The ECO adds cells only in fill sites, which the placement
+# check does not count, and the two new synchronizer flops are new sinks of the clock tree.
 [frozen]
 start  = "$frozen/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER*", "u_cfg_sync.u_apb_release_sync.sync_q*"]
-reason = "an all-layer ECO in fill sites: fill gives way to the new cells, and the new flops join the clock tree"
+except = ["u_cfg_sync.u_apb_release_sync.sync_q*"]
+reason = "the two flops of the new synchronizer join the clk tree at its nearest leaf"
 
 # Targets of the change, derived in the specification's section on ECO 1
 [[goal]]
