@@ -133,6 +133,24 @@ dash marks a figure that the run's stage does not give.
      - none
      - 0
      - 5,846
+   * - r13a
+     - e6140aa
+     - ECO 1 stage; trial sign-off stopped at the netlist (a name held twice)
+     - -
+     - -
+     - -
+     - none
+     - 0 (router)
+     - -
+   * - r13c
+     - 2fc7333
+     - ECO 1 after review, trial sign-off without function checks
+     - +47.3
+     - 0
+     - +4.5
+     - none
+     - 0
+     - 5,847 (30,509 cells synthesized, 34,339 placed)
 
 2 Records
 =========
@@ -151,3 +169,4 @@ Each run that decided something has a record of its own:
 - ``r10_signoff_eight_units.rst``
 - ``r11_clean_signoff.rst``
 - ``r12_release.rst``
+- ``r13_eco1_trials.rst``
