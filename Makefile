@@ -473,9 +473,10 @@ CHECK_CASES := flow_flipped_buffer:floorplan:check-floorplan:FLOORPLAN_DEF:FAIL.
 GUARD_CASES := flow_open_output:floorplan:endpoints:.65.timing.endpoints.are.unconstrained \
                flow_lost_register:floorplan:constraints:.2.warnings \
                flow_moved_macros:global_place:macros:.3.placement.faults \
-               flow_open_supply:global_place:supply:.1.supply.pins.are.unconnected
+               flow_open_supply:global_place:supply:.1.supply.pins.are.unconnected \
+               flow_unmet_hold:tnr_eco1:violations.left.after.3.rounds
 
-test-checks: $(BUILD)/detail_place.odb
+test-checks: $(BUILD)/detail_place.odb $(BUILD)/final.odb
 	@mkdir -p $(BUILD)/cases
 	@for entry in $(GUARD_CASES); do \
 	    IFS=: read name stage expected <<< "$$entry"; \
