@@ -759,7 +759,279 @@ open condition inverted               history beat was never used, because no ru
                                       change (section 6).
 ====================================  ================================================
 
-7 Not covered
+7 ECO 1
+=======
+
+Release 1.1 is release 1.0 with ECO 1, which lets the two resets be released in
+any order at power-up (specification, section 8.3). The ECO level is verified by
+the released testbenches with the ECO's patch of ``tb/``, applied with the RTL
+patch to the copy of the sources that the level builds. The twelve runs are
+those of release 1.0, and the new tests sit in the two resets runs, beside the
+reset sweep. The commit testbench gains the new input of ``tnr_cfg_sync``, and
+the four-state testbench releases the resets in the new order.
+
+7.1 Tests
+---------
+
+``pclk`` can now be stopped low between two cycles and started again with its
+first rising edge at a chosen phase after a ``clk`` edge. Phase n puts that edge
+n + 1/2 eighths of the ``clk`` period after the ``clk`` edge, so the eight
+phases cover the ``clk`` period. The new tests are given in the table below.
+
+=================  =========================================================  ==========================  ===========
+Test               Stimulus and checks                                        Run                         Source
+=================  =========================================================  ==========================  ===========
+Start state        ``pclk`` held from time 0, ``rst_n`` released after 8 to   resets, both seeds, first   spec 7.3,
+                   16 ``clk`` cycles, ``pclk`` started 16 to 48 cycles                                    8.3
+                   later at phase seed mod 8, ``presetn`` released after 4
+                   to 6 ``pclk`` edges; the registers read their reset
+                   values, no ready output rises, and every STATUS read
+                   shows CONFIGURED 0 until the core's state has been shown
+                   with BUSY clear and twice the status lag bound has passed
+Inside a COMMIT    the core held in reset, a new legal configuration, and a   resets, both seeds, in the  spec 8.3,
+                   COMMIT write with ``pclk`` stopped after edge 0 to 3 of    reset sweep                 8.4
+                   the write, counted from the edge that samples its setup
+                   phase; ``presetn`` pulled low with ``pclk`` stopped and
+                   ``clk`` run 8 to 16 cycles; then ``rst_n`` first with
+                   ``pclk`` started late, at each stop and each of the eight
+                   phases (32 trials), ``presetn`` first (4) and both pins
+                   released at one moment clear of both clocks' edges (4),
+                   at one phase each; the checks of the start state, then a
+                   FRAME write and a COMMIT that must end with CONFIGURED 1
+                   and BUSY 0
+Take window        ``presetn`` alone at its minimum length during a COMMIT,   resets, both seeds, in the  spec 8.4,
+                   falling halfway to the first ``clk`` edge after the        reset sweep                 8.5
+                   ``pclk`` edge at which the bench sees the write answered
+                   (offset 0), or half a ``clk`` period after the first,
+                   second or third ``clk`` edge after it (offsets 1 to 3);
+                   the checks of the ``presetn`` trials of section 4.1 and
+                   the take rule of section 7.2
+Short pulses       after a core reset and a new configuration, a COMMIT       resets, both seeds, in the  spec 8.4
+                   write with ``presetn`` low inside one ``pclk`` cycle, at   reset sweep
+                   every offset from -1 to one past the BUSY transfer, in
+                   five shapes: falling halfway to the first ``clk`` edge
+                   after the ``pclk`` edge and rising 0.3 ns before the next
+                   ``pclk`` edge or 1.3 ns later, or falling half a ``clk``
+                   period after the first, second or third ``clk`` edge
+                   after it and rising 1.3 ns later; the write completes
+                   without ``pslverr``, STATUS shows CONFIGURED 1 with BUSY
+                   0 no later than the sweep's BUSY limit plus two cycles
+                   after the write and the pulse, and the registers keep
+                   the written configuration
+Pulse in traffic   the first commit after both resets, for segment 2's 2 x 2  resets, both seeds, in the  spec 8.4
+                   frames with their own noise model and thresholds, gets a   traffic
+                   pulse 0.05 ns after a ``pclk`` edge, 4.4 ns long one edge
+                   after the write is answered (seed 1) or 2.4 ns long at
+                   the answer (seed 2); STATUS shows CONFIGURED 1, and the
+                   segment's frames are output bit-exact
+=================  =========================================================  ==========================  ===========
+
+The COMMIT write of the power-up trials is driven at falling edges of ``pclk``,
+so that each simulator samples its phases at the next rising edge. Its stops
+leave the pclk side with the commit yet to be sampled (0), with the commit flag
+and the holding register set (1), and with the request up (2 and 3, the second
+once the write is answered). A ready output seen high after the core left reset
+and before the new COMMIT fails the trial, as does a STATUS read with
+CONFIGURED 1.
+
+The commit testbench drives the ``presetn`` pin of ``tnr_cfg_sync`` as well. At
+power-up the pin rises three ``pclk`` edges before the ``pclk`` side's reset
+ends, and the released cases run with it high. The cases that it adds at the
+nominal clocks are given in the table below. The pin falls early, at the edge
+that raises the request, or late, inside the cycle after the first ``clk`` edge
+after it. The edge that takes an undisturbed commit, the third, is then the
+third or the second after the fall.
+
+=================  ==================================================================  ===========
+Case               Check                                                               Source
+=================  ==================================================================  ===========
+Pulse, late fall   8 cases, one a phase, pin low 1 to 4 ``clk`` edges: taken at the    spec 8.4,
+                   third ``clk`` edge after the request, and BUSY high and low at      8.5
+                   the edges of an undisturbed commit counted from the take
+Pulse, early fall  8 cases: nothing taken while the pin is low, taken at exactly the   spec 8.4,
+                   third ``clk`` edge after the pin rises, and BUSY as above           8.5
+Reset, late fall   3 cases, the ``pclk`` side reset from its third edge for four       spec 8.4
+                   cycles: taken at the third ``clk`` edge after the request
+Reset, early fall  3 cases: lost, the pending copy and CONFIGURED unchanged, and BUSY  spec 8.4
+                   clear within 8 ``pclk`` edges of the reset's end
+=================  ==================================================================  ===========
+
+The four-state testbench now releases ``rst_n`` at ``clk`` edge 8 and starts
+``pclk`` at edge 48, so the core runs with the pclk side unknown. ``presetn`` is
+released at the fourth ``pclk`` edge, and the ``pclk`` outputs are judged from
+the third. The first commit is seen at BUSY and at ``in_ready``. The status
+crossing's launch flop loads from the acknowledge of a pclk side that was
+unknown, so four states keep it unknown, and STATUS stays 0 until a core reset.
+After a core reset of 8 cycles with both clocks running, a second commit must be
+shown at STATUS as before.
+
+7.2 Reset sweep rules
+---------------------
+
+The sweep's rules follow the outcomes of the specification, section 8.4, for
+release 1.1. Two of them changed, as the table below shows. Every other check
+of the sweep is kept as in section 4.1, the rule that a COMMIT write answered
+after ``presetn`` gives CONFIGURED 1 among them.
+
+===========  =====================================================  =========================================================
+Reset        Release 1.0 rule                                       Release 1.1 rule
+===========  =====================================================  =========================================================
+``presetn``  0 while the commit is lost, then 1, and 1 at the last  as in 1.0, and the take rule below, which judges the
+             offset                                                 trials of the take window as well
+both         at most one run of 1, and 0 at the last offset         0 at every offset where the COMMIT write was answered
+                                                                    before the reset
+===========  =====================================================  =========================================================
+
+The request rises at the ``pclk`` edge at which the bench sees the COMMIT write
+answered, and the core takes it at the third ``clk`` edge after that. The take
+rule holds CONFIGURED at 1 where that edge is no later than the second ``clk``
+edge after ``presetn`` falls, and at 0 where it is later, for every ``presetn``
+trial whose COMMIT write was answered before the reset. A trial with a ``clk``
+edge within 2 ps of either moment is not judged by this rule.
+
+One released check was corrected. The reset synchronizer and its handshake
+stage release the core logic at the third ``clk`` edge after ``rst_n`` rises,
+so the logic runs from the fourth and the first status request rises at the
+20th edge, not the 19th of section 3. The STATUS read at the exact edge after
+``rst_n`` alone was therefore one ``clk`` period early. That shows only where a
+``pclk`` edge falls between the two ``clk`` edges, which the released runs did
+not meet. With ``pclk`` restarted at a new phase, the resets run with seed 1
+read STATUS 0x0001_0201 at that edge on the patched RTL. The count is 20 now,
+for the exact reads of the resets and apbbusy runs and for the times of the
+STATUS lag check.
+
+7.3 Results
+-----------
+
+The twelve runs passed on the patched RTL in sign-off's bench check of the ECO
+level (``--only design,bench``), and took 5.3 s together. The resets runs took
+1.28 and 1.16 s and ran 69 and 68 us of simulated time, against 0.3 to 0.6 s and
+40 us before. The reset sweep found the outcomes below, in order of offset.
+
+=================  ===============================================  ===============================================
+Trials             Seed 1                                           Seed 2
+=================  ===============================================  ===============================================
+``rst_n``          75, CONFIGURED 1 at -6 to 10, 0 from 11          75, the same
+``presetn``        18, answered after the reset at -3, 0 at -2 to   17, the same
+                   0, 1 from 1
+take window        4, 0 at 0, 1 at 1 to 3                           4, the same
+both               18, answered after the reset at -3, 0 at -2 to   17, answered after the reset at -3, 0 at -2 to
+                   14                                               13
+short pulses       65 (offsets -1 to 11), every commit taken,       60 (offsets -1 to 10), the same
+                   CONFIGURED 1 and BUSY clear at most 9 ``pclk``
+                   cycles after the write and the pulse
+power-ups          40, no commit taken, every new commit taken      40, the same
+=================  ===============================================  ===============================================
+
+The commit testbench passed, with its 18 undisturbed commits, the 16 pulse
+cases and the 3 late resets taken, and the 3 early resets lost, in under 0.1 s.
+``make LEVEL=tnr_eco1 four-state`` passed on the patched RTL and on the ECO's
+synthesized netlist, with every control output known from the third edge of its
+clock.
+
+In the four-state simulator, on the patched RTL, ten of the twelve runs passed.
+Both resets runs fail at their start (``BENCH FAIL STATUS read at 191.181 ns
+shows IDLE 0, but IDLE 1 is due since 83.014 ns``, seed 1), for the reason given
+for the four-state testbench in section 7.1. Their unknown start leaves the
+status crossing's launch flop unknown once the core has run ahead of the pclk
+side, so STATUS stays 0. The failure stays, as a listed miss (section 8). The
+Verilator runs start from random and all-ones states instead, in which the
+crossing recovers.
+
+7.4 Release 1.0
+---------------
+
+The same testbenches were run on the released RTL, from a copy of the sources
+with the testbench patch alone. The resets runs failed, and the other ten runs
+passed. The first errors are given in the table below.
+
+==================  ==========================================================================
+Run                 First error
+==================  ==========================================================================
+resets, seed 1      ``BENCH FAIL handshake output high before a commit (in 1 win 1 hist 1
+                    out 0) (40 errors, stopped)``, at 20.0 ns, the random start holding a
+                    request that the core took
+resets, seed 2      ``BENCH FAIL reset sweep, presetn at pclk offset -1: CONFIGURED reads 1,
+                    but the take's clk edge at 23709.195 ns comes after the second after
+                    presetn falls at 23697.776 ns (40 errors, stopped)``
+resets, all ones    handshake output high before a commit, at 20.9 ns (seed 2, started from
+                    all ones)
+four-state          ``unknown in_ready = x after clk edge 15``, and the same for
+                    ``win_ready`` and ``hist_ready``, 142 cycles each, on the synthesized
+                    netlist of release 1.0
+commit testbench    ``pending copy 25d7198d6d303f98d7 configured 1 after clk edge 3538,
+                    expected 1f0a3afc05e2f4add8 configured 1``, at the first early pulse,
+                    with 1.0's ``tnr_cfg_sync`` given an unused ``presetn`` input
+==================  ==========================================================================
+
+With the error limit lifted, the resets runs on 1.0 fail every one of the 32
+power-ups with ``rst_n`` first, at each stop and each phase, in both seeds, each
+with ``STATUS 0x00000005 shows CONFIGURED with no commit written`` and ``a ready
+output rose with no commit written``. The power-ups with ``presetn`` first or
+both together pass, as release 1.0 allows them. The sweep finds CONFIGURED 1
+after ``presetn`` at -1 and 0 and in the take window at 0, and after both resets
+at -1 to 1, each a failure of a rule of section 7.2. The short pulses pass,
+since the 1.0 core does not see the pin. The four-state RTL run of 1.0 passes,
+because an unknown take leaves CONFIGURED and the ready outputs unchanged in the
+RTL's if statements, where the netlist's gates pass the unknown on.
+
+Two copies of the patched ``tnr_cfg_sync`` were tried as well. With the
+acknowledge following the request alone, so that it rises while the take is
+held off, the commit testbench fails (``pending copy 1f0a3afc05e2f4add8
+configured 1 after clk edge 3539, expected 25d7198d6d303f98d7 configured 1``),
+and both resets runs fail on the two short pulses that fall before the first
+``clk`` edge after the request rises (``reset sweep, presetn pulse of 4.61 ns
+from 0.09 ns after the edge at pclk offset 1: STATUS 0x00000004, expected
+CONFIGURED 1 BUSY 0``, seed 1). With the acknowledge dropped whenever the
+synchronizer reads the pin low, every test passes. Such a core takes the same
+holding register a second time after a pulse, which shows neither at the ports
+nor at the unit's outputs, and BUSY moves by less than the bounds allow.
+
+7.5 Mutants
+-----------
+
+Sign-off's mutant check was run on the ECO level first before the take window
+was added, when the short pulses were still timed from the ``pclk`` edge alone,
+and last with the testbench as described here. Its score is given in the table
+below. A run in between, with the take window and four pulse shapes, gave the
+same score as the last. The draw placed no mutant on the new synchronizer, the
+gate or the acknowledge's new term, so the copies of section 7.4 stand for them.
+
+=========  ============================  ============================  =====
+Draw       Without the take window       With it                       Bar
+=========  ============================  ============================  =====
+all        29 of 30                      29 of 30                      26
+control    19 of 20                      20 of 20                      14
+=========  ============================  ============================  =====
+
+Every run reached 99.8% of the RTL's lines and 99.7% of its branches. The
+survivors and their outcome are given in the table below.
+
+====================================  ================================================
+Mutant                                Outcome
+====================================  ================================================
+take on ``~ack_q`` inverted           In ``tnr_cfg_sync`` the core takes a commit one
+                                      ``clk`` cycle late, after its acknowledge has
+                                      risen. Where ``presetn`` falls so that the third
+                                      ``clk`` edge after the request is the second
+                                      after the fall, the late take meets the
+                                      synchronizer reading low, the acknowledge stays
+                                      up with the request, and the ``pclk`` side's
+                                      reset clears the request, so a commit that the
+                                      specification takes is lost. The take window
+                                      shows this at the ports, and both resets runs
+                                      now fail at its offset 1 (``CONFIGURED reads 0,
+                                      but the take's clk edge at 28928.514 ns is no
+                                      later than the second after presetn falls at
+                                      28927.181 ns``, seed 2). Caught from the run
+                                      with the take window on.
+row-ready bank match stuck at 0       In ``tnr_search``, as in release 1.0 (section
+                                      6.3): no output and no interval changes, and
+                                      the search testbench fails on it. Survives the
+                                      mutant check.
+====================================  ================================================
+
+8 Not covered
 =============
 
 The scan ports are held idle (``scan_en`` low) and ``scan_out`` is not checked.
@@ -785,3 +1057,16 @@ FAIL`` on a four-unit build. The STATUS lag check leaves CONFIGURED open after a
 core reset, does not judge the reset sweep's own timed accesses, and is loosest
 where reads are few: the stalls, small, commit and search runs judge only the
 reads that their commits make, and the commit run measures no lag at all.
+
+For ECO 1, the power-ups with ``presetn`` first and with both resets together
+are made at one phase for each stop, and only those with ``rst_n`` first at all
+eight. ``presetn`` pulses that a ``pclk`` edge samples but that are shorter than
+the minimum length are not played, since the specification gives no outcome for
+them. A second take of the same holding register after a short pulse shows
+neither at the ports nor at the commit unit's outputs, so the rule that an
+acknowledge already up stays up is checked only through BUSY, within its
+bounds. A commit taken one ``clk`` cycle late is caught at the ports only
+through the take window (section 7.5). The commit testbench plays its
+``presetn`` cases at the nominal clocks only. Both resets runs fail in the
+four-state simulator from their unknown start (section 7.3), and stay as a
+listed miss of that simulator.
