@@ -300,7 +300,7 @@ in the table below.
      - With pclk running and presetn released while clk is still stopped, no core flop has been reset: STATUS can take the core's arbitrary snapshot, an arbitrary acknowledge holds BUSY, and the core's unsettled acknowledge can withdraw a commit once clk starts
      - high
      - clk must run while rst_n is low for its minimum length before presetn is released; only pclk may start late (8.3, interface 5, integration notes 4)
-     - the power-up runs start pclk late and never clk (verification plan)
+     - resets runs: the power-ups start pclk late and never clk (verification plan, section 7.1)
    * - H2
      - Two new flops on one chain break the chains' balance of one flop
      - low
@@ -310,22 +310,22 @@ in the table below.
      - A presetn pulse that the pclk side misses loses a commit in flight silently, with CONFIGURED already 1 on the APB side's view
      - low
      - The acknowledge does not rise while the synchronizer reads low, so the request waits and is taken afterwards (8.4, 8.5)
-     - short presetn pulse during a commit in the bench (verification plan)
+     - resets runs: short presetn pulses at every offset of a commit, and a pulse through the commit of the traffic segment (verification plan, section 7.1)
    * - H4
      - Section 8.4 said that a commit whose request is up when the core leaves reset is acknowledged but not taken; the RTL and the reset sweep take it
      - medium
      - The specification states the outcome that the RTL and the bench have, for both releases (8.4)
-     - reset sweep outcome rules, cited from 8.4
+     - resets runs: the reset sweep's outcome rules, cited from 8.4 (verification plan, section 7.2)
    * - J1
      - The leaf buffer was chosen by net name, and nets below the pending copy's clock gate (pend_clk) and the holding register's (hold_clk, on pclk) match the name pattern. From pend_clk the synchronizer stops with the core's reset, the take never opens, and every rst_n-first power-up hangs
      - high
      - The leaf is the nearest buffer that clocks scan flops and reaches the clk port through buffers alone (11.2); the run takes clknet_leaf_35_clk, the request synchronizer's own leaf
-     - ECO stage log, scan check (chain clocks), power-up runs on the final netlist in gate-level simulation
+     - ECO stage log (clknet_leaf_35_clk), scan check (chain clocks), the resets runs' power-ups on the final netlist in sign-off's gate-level runs
    * - J2
      - With the acknowledge held low whenever the synchronizer reads low, a presetn pulse that no pclk edge samples makes an acknowledged request's acknowledge fall and rise, BUSY reads clear, set and clear, and a commit written in the gap trips the holding register's assertion and gets pslverr
      - low
      - The acknowledge rises only while the synchronizer reads high and, once up, follows the request alone (8.4, 8.5); one more gate in the ECO
-     - short presetn pulses in the bench with BUSY polled and the holding register's assertion on
+     - resets runs: short presetn pulses with BUSY read, and the holding register's assertion on; a second take itself does not show at the ports (verification plan, section 8)
    * - J3
      - A cell placed on the site grid can split a fill cell at both edges, so the added-cell bound did not hold for even-width cells
      - low
@@ -335,4 +335,4 @@ in the table below.
      - The ECO stage wrote the final database with violations left after its rounds
      - low
      - The stage stops with an error and keeps the work database
-     - ECO stage
+     - make test-checks (flow_unmet_hold: a hold bound that no repair may meet)
