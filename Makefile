@@ -20,6 +20,13 @@ BUILD_ROOT ?= build
 BUILD      ?= $(BUILD_ROOT)/$(LEVEL)
 FROZEN_BUILD ?= $(BUILD_ROOT)/tnr
 
+# A make of the released level exports its build folder, which an ECO level called from its recipes must not take.
+ifneq ($(LEVEL),tnr)
+ifeq ($(origin BUILD),environment)
+BUILD := $(BUILD_ROOT)/$(LEVEL)
+endif
+endif
+
 ifeq ($(LEVEL),tnr)
 DESIGN ?= design.json
 else

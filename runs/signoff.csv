@@ -13,3 +13,17 @@ tnr,setup_slack_ns,0.047319
 tnr,synth_cells,30502
 tnr,timed_endpoints,35784
 tnr,wire_length_um,228042
+tnr_eco1,bench_block_cycles,64
+tnr_eco1,cell_area_um2,5846.77
+tnr_eco1,core_area_um2,20388.4
+tnr_eco1,die_area_um2,21666.1
+tnr_eco1,excepted_endpoints,412
+tnr_eco1,exceptions,12
+tnr_eco1,hold_slack_ns,0.004479
+tnr_eco1,max_delays_ns,0.889
+tnr_eco1,period_ns,0.889
+tnr_eco1,power_mw,83.0706
+tnr_eco1,setup_slack_ns,0.047319
+tnr_eco1,synth_cells,30509
+tnr_eco1,timed_endpoints,35792
+tnr_eco1,wire_length_um,228183
