@@ -1,6 +1,89 @@
 ==========================================
-Astilbe-TNR Release 1.0
+Astilbe-TNR Release Notes
 ==========================================
+
+Release 1.1 is release 1.0 with ECO 1, at commit 8e36beb. ECO 1 lets the top
+release ``rst_n`` and ``presetn`` in any order at power-up, and start ``pclk``
+after ``clk`` (Astilbe-TNR Specification, sections 8.3 to 8.5 and 11). Run
+r14 built both releases from a clean clone of that commit, with the locked
+limits beside it and an empty build folder, and ``make signoff
+SIGNOFF_ARGS=--release`` gave ``SIGNOFF PASS`` at both levels, ``tnr`` and
+``tnr_eco1``, with every project check passing on both layouts and both
+hand-off sets built and read back.
+
+1 Changes in release 1.1
+========================
+
+The change from 1.0 is given in the table below. Nothing else differs.
+
+=====================  ======================================================================
+Item                   Change
+=====================  ======================================================================
+Power-up               ``rst_n`` may be released before ``presetn``, and ``pclk`` may start
+                       late; ``clk`` must run through the core's reset (specification 8.3)
+RTL                    ``tnr_cfg_sync``: a synchronizer of ``presetn`` in ``clk``; the commit
+                       take and the acknowledge's rise wait for it (``eco/tnr_eco1.rtl.patch``)
+Layout                 six cells in fill sites beside the crossing: two scan flops, two
+                       inverters, an AND2 and an AOI21; no released cell moved, resized or
+                       removed, 15 nets rerouted, no repair buffer needed
+Scan                   chains 9 and 10 gain one flop each, 548 flops
+Timing models          a setup arc of ``presetn`` to ``clk``
+Testbench              power-up, release order, short pulse and take window tests in the
+                       resets runs (``eco/tnr_eco1.tb.patch``, verification plan 7)
+=====================  ======================================================================
+
+``make LEVEL=tnr_eco1 handoff`` builds the 1.1 hand-off set into
+``build/tnr_eco1/handoff/``, with the same files as 1.0's (section 4.1). 1.0
+stays buildable: ``make`` without ``LEVEL`` builds it, byte for byte as
+released, and the ECO stage starts from that database.
+
+2 Checks run on release 1.1
+===========================
+
+The release run r14 ran the checks given in the table below on the 1.1
+layout, besides repeating every check of 1.0 (section 4.3).
+
+=====================================  ==========================================================
+Check                                  Result in r14 on release 1.1
+=====================================  ==========================================================
+Sign-off, release bars                 ``SIGNOFF PASS tnr_eco1``, 30 checks passed, 4 not
+                                       applicable; frozen and goals among those passed
+Frozen figures                         6 cells added, none removed, moved or resized, 15 nets
+                                       rerouted (targets 24, 103, 0, 0 and 50)
+Equivalence in the ECO stage           the final netlist equal to the patched RTL
+Floorplan and scan structure           pass (the released floorplan; 16 chains of 547 to 548
+                                       and 258 flops)
+Fanout, stage balance, SLVT            pass, as in 1.0
+Clock at SS, FF and TT                 pass, the figures of 1.0
+Scan shift simulation                  pass, 16 of 16 chains
+Four-state simulation                  pass, RTL and netlist, ``rst_n`` released first and
+                                       ``pclk`` started late
+IR feed points                         pass
+Hand-off read-back                     pass, 9 sessions
+Mutants and coverage                   29 of 30 and 20 of 20; 99.8% of lines, 99.7% of branches
+=====================================  ==========================================================
+
+3 Release 1.1 checks not run and limitations
+============================================
+
+Every item of sections 4.4 and 4.5 holds for 1.1 too. ``make test-checks``
+ran after r14 and passed, the ECO stage's guard case among its cases, and the
+other spoiled-input checks were not run for 1.1. In addition:
+
+- No mutant of the draw fell on the logic that ECO 1 adds. Two hand-made copies
+  stand for it (verification plan, section 7.4): one is caught, and one, an
+  acknowledge withdrawn during a short ``presetn`` pulse, passes every test,
+  because a second take of the same configuration does not show at the ports.
+- The power-ups with ``presetn`` first and with both resets together run at
+  one phase each, and only those with ``rst_n`` first at all eight.
+- Both resets runs fail in the four-state simulator from their unknown start,
+  a listed miss of that simulator (verification plan, section 8). Sign-off runs
+  them in Verilator from random and all-ones starts, where they pass.
+- Sign-off counts no fill in the frozen figures, so the bound on removed cells
+  (103) is looser than its basis in the specification.
+
+4 Release 1.0
+=============
 
 Release 1.0 is the block ``tnr`` at eight absolute-difference units a column,
 one block per 64 cycles, at commit 464b381. Run r12 built it from a clean
@@ -10,8 +93,8 @@ nothing open, every project check passing and the hand-off set built and read
 back. The RTL is that of the freeze at commit ebef99e, and the layout is the
 one signed off in runs r10 and r11, rebuilt byte for byte.
 
-1 Hand-off set
-==============
+4.1 Hand-off set
+----------------
 
 ``make handoff`` builds the set below into ``build/tnr/handoff/`` from the
 final layout, with ``files.txt`` listing each file's size and SHA-256 sum and
@@ -34,16 +117,16 @@ File               Contents
 ``files.txt``      sizes and SHA-256 sums
 =================  ==============================================================
 
-2 Tools
-=======
+4.2 Tools
+---------
 
 The tools and their versions are listed in the tool notes (``tools/README.rst``,
 section 1). Sign-off is the installed ``signoff`` command, version 1.6d. The
 project's own checks run in OpenROAD 26Q2, KLayout 0.30.8 and the four-state
 simulator of the tool notes.
 
-3 Checks run
-============
+4.3 Checks run
+--------------
 
 The release run r12 ran the checks given in the table below.
 
@@ -64,8 +147,8 @@ IR feed points                         pass, the committed points match the powe
 Hand-off read-back                     pass, 9 sessions
 =====================================  ==========================================================
 
-4 Checks not run
-================
+4.4 Checks not run
+------------------
 
 The following were not run or not judged in r12.
 
@@ -86,8 +169,8 @@ The following were not run or not judged in r12.
   ``make test-clock-check`` (the project's checks on spoiled inputs) ran after
   the release run on the same RTL and layout, and passed.
 
-5 Known limitations
-===================
+4.5 Known limitations
+---------------------
 
 - The SRAMs have only a typical timing view, derated by 10% at every corner, so
   setup (+47.3 ps) and hold (+4.9 ps) and every figure that rests on them are

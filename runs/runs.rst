@@ -151,6 +151,15 @@ dash marks a figure that the run's stage does not give.
      - none
      - 0
      - 5,847 (30,509 cells synthesized, 34,339 placed)
+   * - r14
+     - 8e36beb
+     - release 1.1: both levels signed off at the release bars, clean checkout
+     - +47.3
+     - 0
+     - +4.5
+     - none
+     - 0
+     - 5,847 (30,509 cells synthesized, 34,339 placed)
 
 2 Records
 =========
@@ -170,3 +179,4 @@ Each run that decided something has a record of its own:
 - ``r11_clean_signoff.rst``
 - ``r12_release.rst``
 - ``r13_eco1_trials.rst``
+- ``r14_release_1_1.rst``
