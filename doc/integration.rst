@@ -431,7 +431,9 @@ File list                  each file of the set with its size and checksum
 that takes it, and fails on any error and on every warning but two kinds that
 it names and counts (the kit's SIMPLE libraries' STA-1212 and ORD-2011 for
 fillers and taps, which have no signal pins). ``make signoff`` runs it. The
-steps are given in the table below, with the results of run r12.
+steps are given in the table below, with the results of run r12. On release
+1.1's set in run r14 every step passed as well, with 38,449 of 38,753 driven
+nets annotated and the same 312 drivers without a load.
 
 ===========================  ============================================  ==========================================
 View                         Read back as                                  Result
