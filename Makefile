@@ -14,16 +14,27 @@ SHELL := /bin/bash
 
 # The released block is the level tnr. An ECO level is the released RTL and bench with the ECO's patches, and its
 # layout is the released final database with the ECO applied.
-LEVELS     := tnr tnr_eco1
+LEVELS     := tnr tnr_eco1 tnr_eco2
 LEVEL      ?= tnr
 BUILD_ROOT ?= build
 BUILD      ?= $(BUILD_ROOT)/$(LEVEL)
-FROZEN_BUILD ?= $(BUILD_ROOT)/tnr
 
-# A make of the released level exports its build folder, which an ECO level called from its recipes must not take.
+# Each ECO starts from the final database of the level before it, and its patches follow those of that level.
+BASE_LEVEL_tnr_eco1 := tnr
+BASE_LEVEL_tnr_eco2 := tnr_eco1
+ECO_CHAIN_tnr_eco1  := tnr_eco1
+ECO_CHAIN_tnr_eco2  := tnr_eco1 tnr_eco2
+BASE_LEVEL     := $(BASE_LEVEL_$(LEVEL))
+FROZEN_BUILD   ?= $(BUILD_ROOT)/$(BASE_LEVEL)
+RELEASED_BUILD := $(BUILD_ROOT)/tnr
+
+# A make of one level exports its build folders, which another level called from its recipes must not take.
 ifneq ($(LEVEL),tnr)
 ifeq ($(origin BUILD),environment)
 BUILD := $(BUILD_ROOT)/$(LEVEL)
+endif
+ifeq ($(origin FROZEN_BUILD),environment)
+FROZEN_BUILD := $(BUILD_ROOT)/$(BASE_LEVEL)
 endif
 endif
 
@@ -113,7 +124,7 @@ FLOW_COMMON := flow/common.tcl $(SDC_FILES) tools/tools.mk
 # rtl/ and tb/ stay as released.
 ifneq ($(LEVEL),tnr)
 ECO_SRC     := $(patsubst %/rtl/$(TOP).sv,%,$(filter %/rtl/$(TOP).sv,$(RTL_FILES)))
-ECO_PATCHES := $(sort $(wildcard eco/$(LEVEL).*.patch))
+ECO_PATCHES := $(foreach level,$(ECO_CHAIN_$(LEVEL)),$(sort $(wildcard eco/$(level).*.patch)))
 ECO_FILES   := $(filter $(ECO_SRC)/%,$(RTL_FILES) $(call json_field,["bench"]["files"]))
 
 $(ECO_SRC)/patched: $(wildcard rtl/*.sv rtl/models/*.sv tb/*.sv tb/*.svh) $(ECO_PATCHES)
@@ -180,11 +191,17 @@ $(BUILD)/final.sum: $(BUILD)/route.odb flow/eco.tcl $(FLOW_COMMON) FORCE ; $(wri
 $(BUILD)/final.odb: $(BUILD)/final.sum
 	$(call run_stage,eco)
 else
-# The released layout, rebuilt by its own rules, then the ECO stage on it
-$(FROZEN_BUILD)/final.def: FORCE
-	@$(MAKE) --no-print-directory LEVEL=tnr BUILD=$(FROZEN_BUILD) DESIGN=design.json eco
+# The layout of the level before, rebuilt by its own rules, then the ECO stage on it
+ECO_SCRIPTS_tnr_eco1 := flow/eco_cells.tcl
+ECO_SCRIPTS_tnr_eco2 := flow/eco_power.tcl
+BASE_DESIGN := $(if $(filter tnr,$(BASE_LEVEL)),design.json,eco/$(BASE_LEVEL).json)
 
-$(BUILD)/final.sum: $(FROZEN_BUILD)/final.def $(BUILD)/synth.v flow/$(LEVEL).tcl $(FLOW_COMMON) FORCE ; $(write_sum)
+$(FROZEN_BUILD)/final.def: FORCE
+	@$(MAKE) --no-print-directory LEVEL=$(BASE_LEVEL) BUILD=$(FROZEN_BUILD) DESIGN=$(BASE_DESIGN) \
+	    FROZEN_BUILD=$(BUILD_ROOT)/$(BASE_LEVEL_$(BASE_LEVEL)) eco
+
+$(BUILD)/final.sum: $(FROZEN_BUILD)/final.def $(BUILD)/synth.v flow/$(LEVEL).tcl $(ECO_SCRIPTS_$(LEVEL)) $(FLOW_COMMON) FORCE
+	$(write_sum)
 
 # Equivalence with the patched RTL is the stage's last step.
 $(BUILD)/final.odb: $(BUILD)/final.sum
@@ -293,8 +310,8 @@ FLOORPLAN_DEF ?= $(BUILD)/floorplan.def
 GRID_BUILD    := $(BUILD)
 BENCH_DIR     := tb
 else
-FLOORPLAN_DEF ?= $(FROZEN_BUILD)/floorplan.def
-GRID_BUILD    := $(FROZEN_BUILD)
+FLOORPLAN_DEF ?= $(RELEASED_BUILD)/floorplan.def
+GRID_BUILD    := $(RELEASED_BUILD)
 BENCH_DIR     := $(ECO_SRC)/tb
 endif
 ifeq ($(LEVEL),tnr)
@@ -361,6 +378,27 @@ port-timing: $(HANDOFF_LIST)
 	@OPENROAD_RUN="$(OPENROAD_RUN)" python3 scripts/port_timing.py $(HANDOFF) $(ROUTED_DEF) $(BUILD)/port_timing
 
 .PHONY: port-timing
+
+# Power by group, threshold, drive and slack of every cell at each corner and mode, with the sign-off workload's
+# activity from the level's sign-off run, each corner and mode in a session of its own
+POWER_ACTIVITY ?= $(BUILD)/signoff/activity/activity.tcl
+POWER_DIR      ?= $(BUILD)/power
+POWER_SESSIONS := $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(corner)_$(mode)))
+
+power-tables: $(VIEWS)
+	@mkdir -p $(POWER_DIR); \
+	for session in $(POWER_SESSIONS); do \
+	    corner=$${session%_*}; mode=$${session#*_}; \
+	    LAYOUT_DEF=$(ROUTED_DEF) SPEF=$(BUILD)/views/tnr_$$corner.spef POWER_CORNER=$$corner \
+	        FLOW_SDC=constraints/tnr_$$mode.sdc ACTIVITY=$(POWER_ACTIVITY) TABLE=$(POWER_DIR)/$$session.tsv \
+	        $(OPENROAD_RUN) scripts/power_table.tcl > $(POWER_DIR)/$$session.log 2>&1 & \
+	done; status=0; for session in $(POWER_SESSIONS); do wait -n || status=1; done; \
+	grep -h -E '^(power table|FAIL)' $(POWER_DIR)/*.log; exit $$status
+
+power-summary: power-tables
+	python3 scripts/power_summary.py $(POWER_DIR)
+
+.PHONY: power-tables power-summary
 
 # ------------------------------------------------------------------------------
 # Netlist simulations
