@@ -886,3 +886,209 @@ nets_rerouted   50     about 14 nets that the change touches (the new nets, the
                        chain links), two for each repair buffer, and neighbours
                        that the router reroutes beside the new cells
 ==============  =====  ============================================================
+
+12 ECO 2
+========
+
+12.1 Change
+-----------
+
+Release 1.2 is release 1.1 with ECO 2, a power recovery on the routed 1.1
+database. It changes the masters of logic cells in place and nothing else, so
+the function, the placement and the clock tree are those of 1.1. The RTL and
+the testbench are 1.1's, and the level's bench patch only adds checks.
+
+The two kinds of change are given in the table below. Both apply to the
+combinational logic and the hold buffers only.
+
+=========  ===================================================================
+Change     Rule
+=========  ===================================================================
+threshold  SLVT to LVT or LVT to RVT. The kit's twins have the same footprint
+           and pins, so no wire changes.
+drive      one step down to the next smaller drive of the same function and
+           threshold that the flow allows (x1 and up), at the same origin,
+           only where the new cell is no wider or the sites that it takes on
+           its right hold fill. XOR2x1 and XNOR2x1 (0.648 um) are wider than
+           their x2 (0.594 um). Freed sites are filled again, and the nets of
+           the cell are routed again incrementally.
+=========  ===================================================================
+
+The clock tree (its buffers, gates and nets), the registers, the synchronizer
+stages and the inverters between them, the SRAMs, the port drivers (every cell
+on a port's net) and the tie cells keep their masters. No cell is added,
+removed or moved.
+
+12.2 Where the power goes
+-------------------------
+
+The figures below were measured on the 1.1 final database in run r15
+(``make LEVEL=tnr_eco1 power-summary``), with the pin activity of the sign-off
+workload from the 1.1 sign-off run, the flow's extraction at each corner and
+one corner and mode a session. The cells sum to 53.07 mW at TT, as sign-off's
+own power step reads them. Sign-off's ``power_mw`` adds the 30 mW that the
+limits state for the ten SRAMs, which gives 83.07 mW. The SRAM figures rest on
+the kit's typical-only model and are estimates.
+
+Power at TT on the workload is given by group in the table below, in mW.
+
+====================================  =====  ========  =========  =======  ======  =====
+Group                                 Cells  Internal  Switching  Leakage  Total   Share
+====================================  =====  ========  =========  =======  ======  =====
+clock tree buffers and gates          414    1.677     2.927      0.0021   4.606   5.5%
+registers (clock pins and internals)  8474   10.237    1.163      0.0043   11.404  13.7%
+combinational logic                   23285  1.646     3.332      0.0046   4.982   6.0%
+hold buffers                          1294   0.221     0.167      0.0001   0.388   0.5%
+port drivers                          551    0.078     0.052      0.0001   0.130   0.2%
+SRAMs, Liberty                        10     30.267    0.000      1.2890   31.556  38.0%
+SRAMs, stated in the limits                                                30.000  36.1%
+total                                 34028                                83.066  100%
+====================================  =====  ========  =========  =======  ======  =====
+
+The SRAMs, the registers, the clock tree and the port drivers take 77.70 mW
+(93.5%), and an ECO on a frozen tree and placement cannot reach them. The
+combinational logic and the hold buffers take 5.37 mW (6.5%).
+
+Leakage by corner is given in the table below, in uW. The SRAMs' typical model
+gives them the same leakage at every corner.
+
+====================================  ======  ======  ======
+Group                                 SS      TT      FF
+====================================  ======  ======  ======
+clock tree buffers and gates          21.3    2.1     1.1
+registers (clock pins and internals)  48.0    4.3     2.7
+combinational logic                   52.4    4.6     2.9
+hold buffers                          2.0     0.1     0.1
+port drivers                          0.9     0.1     0.0
+SRAMs, Liberty                        1289.0  1289.0  1289.0
+all cells                             1413.6  1300.3  1295.8
+====================================  ======  ======  ======
+
+The standard cells leak 124.6 uW at SS, of which the logic and the hold buffers
+take 54.4 uW. The 4,719 logic and hold cells in LVT or SLVT take 30.2 uW of
+that, and the 19,860 in RVT 23.7 uW.
+
+The logic and hold cells are counted by threshold and by drive in the table
+below.
+
+=========  =====  ======  ======
+Threshold  Cells  Drive   Cells
+=========  =====  ======  ======
+SLVT       11     x1      16458
+LVT        4708   x2      6629
+RVT        19860  x3      500
+                  x4      930
+                  x5      45
+                  x6, x6f 14
+                  x8      3
+=========  =====  ======  ======
+
+Synthesis and repair left most of the logic in RVT, the kit's highest
+threshold, and at x1, the smallest drive that the flow allows, so 7,755 of the
+24,579 logic and hold cells can change: 4,719 by threshold, 3,357 by drive and
+321 by both. 910 of the drive candidates are XOR2x2 and XNOR2x2, whose x1 is
+wider.
+
+The setup slack of the logic and hold cells at SS in ``func``, as the flow's
+extraction reads it, is spread as shown in the table below. The flow reads the
+worst path at 40.5 ps, where sign-off reads 47.3 ps.
+
+==============  =====
+Setup slack ps  Cells
+==============  =====
+below 47.3      42
+47.3 to 60      119
+60 to 100       998
+100 to 200      7048
+200 to 400      9920
+400 and more    6452
+==============  =====
+
+The hold slack of the same cells at each corner and mode is spread as shown in
+the table below.
+
+============  =======  ========  =======  ========  =======  ========
+Hold slack    SS func  SS shift  TT func  TT shift  FF func  FF shift
+============  =======  ========  =======  ========  =======  ========
+below 10 ps   0        0         0        0         182      176
+10 to 20      0        0         55       63        1295     1069
+20 to 50      275      265       2862     2315      4803     3241
+50 to 100     3731     2831      7568     3479      12907    5020
+100 and more  20573    21483     14094    18722     5392     15073
+worst         21.8     21.6      12.7     12.3      5.3      5.4
+============  =======  ========  =======  ========  =======  ========
+
+12.3 Reach
+----------
+
+In the kit's TT views a threshold step lowers a cell's internal power by about
+3% (INVx2, 0.203 to 0.197 per transition at the middle slew) and its leakage
+at SS by 3.5 to 7.7 times (FAx1 3.5, INVx1 5.9, AO32x1 7.7). A drive step lowers
+internal power by about 35% (INVx2 to INVx1, 0.203 to 0.127) and halves the
+input capacitance. The 5,170 drive candidates with 100 ps of setup slack or
+more take 0.66 mW of internal power at TT, and the LVT cells 0.51 mW. The two
+kinds of change can therefore save about 0.23 mW in the drive candidates, up to
+0.1 mW in the nets that drive them and 0.02 mW by threshold, about 0.3 mW or
+0.4% of the power at TT. That is less than 2%, so the power goal is set at
+what the analysis supports, and the main aim is leakage at SS. Swapping the
+LVT logic that has the slack saves up to about 25 uW of the 124.6 uW that the
+standard cells leak there.
+
+12.4 Rules
+----------
+
+The candidates are the 7,755 cells of section 12.2. Each threshold swap is
+weighed by the cell's leakage at SS over its delay, and each drive step by its
+internal power and leakage at SS over its delay, both read by the ECO's timer.
+Candidates are taken in that order in batches, each batch is timed at SS in
+``func`` with the flow's extraction, and every cell that breaks a rule goes
+back. The remaining corners and modes are then timed with fresh extraction,
+one a session, and every changed cell on a path that breaks a rule there goes
+back too, before the changed nets are routed and everything is timed again.
+
+A change stands only where every rule in the table below holds after it.
+
+=============  ===================================================================
+Rule           Bound, as the ECO's own timing reads it
+=============  ===================================================================
+setup          every path through a changed cell keeps 60 ps at SS in ``func``,
+               and an endpoint under 60 ps keeps its 1.1 slack. The margin lies
+               above 1.1's worst (47.3 ps at sign-off) by the 6.8 ps that the
+               flow's reading lies below sign-off's, with 5.9 ps to spare.
+stage          no update stage's worst register-to-register delay rises above
+               718.7 ps, 1.1's slowest stage (s11), as the stage check reads it
+hold           no endpoint falls below 1.1's sign-off worst plus 5.2 ps, which
+               is 9.7 ps at FF, 17.0 ps at TT and 25.6 ps at SS, in both modes.
+               An endpoint that 1.1 leaves below that floor keeps its 1.1 slack.
+electrical     slew, capacitance and fanout within their limits at every corner
+=============  ===================================================================
+
+The stage fails where a miss is left after three rounds. Equivalence with the
+1.1 RTL is its last step.
+
+12.5 Targets
+------------
+
+Every figure of 1.1 that the change does not aim at is held to 1.1's value or
+better: worst setup and hold slack at each corner and mode, TNS 0, clock
+insertion, skew and port registers, stage balance, fanout, SLVT share, IR drop
+and DRC. The change's own targets are given in the table below, with the
+reason for each bound.
+
+==============  =========  ==========================================================
+Figure          Bound      Basis
+==============  =========  ==========================================================
+power_mw        82.90      1.1's 83.07 mW less about half of the 0.3 mW in reach
+                           (section 12.3), at TT on the sign-off workload
+leakage at SS   1.395 mW   1.1's 1.4136 mW less 18.6 uW, three quarters of what the
+                           LVT logic with slack can save. The standard cells then
+                           leak at most 106 uW, 15% below 1.1. Read by the
+                           project's leakage check on the final netlist.
+cells_added     0          no cell is added
+cells_removed   0          no cell is removed, fill aside
+cells_moved     0          no cell moves
+cells_resized   7755       each candidate changes at most once in master
+nets_rerouted   9100       the drive candidates have 8,274 signal pins, one net each
+                           at most, and about 10% more for neighbours that the
+                           router rips up beside them
+==============  =========  ==========================================================
