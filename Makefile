@@ -400,6 +400,30 @@ power-summary: power-tables
 
 .PHONY: power-tables power-summary
 
+# Leakage of the final layout at SS on the sign-off workload's activity, against the bound of the specification's
+# section 12.5. Sign-off measures power at TT only.
+LEAKAGE_BOUND_MW ?= 1.395
+LEAKAGE_SPEF     ?= $(BUILD)/views/tnr_SS.spef
+
+check-leakage:
+	@ROUTED_DEF=$(ROUTED_DEF) SPEF=$(LEAKAGE_SPEF) FLOW_SDC=constraints/tnr_func.sdc ACTIVITY=$(POWER_ACTIVITY) \
+	    LEAKAGE_BOUND_MW=$(LEAKAGE_BOUND_MW) $(OPENROAD_RUN) scripts/check_leakage.tcl > $(BUILD)/check_leakage.log 2>&1; \
+	    status=$$?; grep -E '^(leakage|FAIL)' $(BUILD)/check_leakage.log || tail -5 $(BUILD)/check_leakage.log; \
+	    grep -q '^leakage check: pass' $(BUILD)/check_leakage.log || status=1; exit $$status
+
+# 1.1's own layout, which leaks more than the bound, must fail the check.
+test-leakage-check:
+	@mkdir -p $(BUILD)/cases
+	@if $(MAKE) --no-print-directory check-leakage ROUTED_DEF=$(FROZEN_BUILD)/final.def \
+	        LEAKAGE_SPEF=$(FROZEN_BUILD)/views/tnr_SS.spef > $(BUILD)/cases/leakage_released.out 2>&1; then \
+	    echo "leakage_released: check-leakage passed 1.1's layout"; exit 1; \
+	fi
+	@grep -E '^FAIL leakage at SS' $(BUILD)/cases/leakage_released.out \
+	    || { echo "leakage_released: check-leakage failed otherwise"; cat $(BUILD)/cases/leakage_released.out; exit 1; }
+	@echo "leakage_released: check-leakage fails as expected"
+
+.PHONY: check-leakage test-leakage-check
+
 # ------------------------------------------------------------------------------
 # Netlist simulations
 # ------------------------------------------------------------------------------
@@ -458,6 +482,103 @@ test-sim-checks:
 	done
 
 .PHONY: scan-shift four-state test-sim-checks
+
+# ------------------------------------------------------------------------------
+# Unit testbench checks
+# ------------------------------------------------------------------------------
+
+# The commit testbench must pass on the level's crossing and fail on a copy whose acknowledge drops while the
+# presetn synchronizer reads low. Only ECO 2's testbench has the check that sees it.
+BENCH_CHECK_DIR   := $(SIM_DIR)/bench_checks
+BENCH_CHECK_RTL   := $(filter %/tnr_pkg.sv %/tnr_sync.sv %/tnr_clock_gate.sv %/tnr_cfg_sync.sv,$(RTL_FILES))
+BENCH_CHECK_FAULT := BUSY clears after pclk edge [0-9]+, but an acknowledge that follows the request alone
+
+test-bench-checks: $(ECO_READY)
+	@rm -rf $(BENCH_CHECK_DIR); mkdir -p $(BENCH_CHECK_DIR)
+	@start=$$SECONDS; dir=$(BENCH_CHECK_DIR); \
+	bad=$$(python3 tests/cases/sim_dropped_ack.py --rtl $(BENCH_CHECK_RTL) --out $$dir/sim_dropped_ack) \
+	    || { echo "sim_dropped_ack: no bad input"; exit 1; }; \
+	for run in released sim_dropped_ack; do \
+	    files="$(BENCH_CHECK_RTL)"; [ $$run = released ] || files="$$bad"; \
+	    printf '%s\n' $(wildcard $(KIT_MODELS)/asap7sc7p5t_*_RVT_*.v) $$files $(BENCH_DIR)/tnr_cfg_sync_tb.sv > $$dir/$$run.f; \
+	    $(call sim_run,$$dir/$$run.f,tnr_cfg_sync_tb) > $$dir/$$run.log 2>&1; echo $$? > $$dir/$$run.exit; \
+	done; \
+	if [ "$$(cat $$dir/released.exit)" != 0 ] || [ "$$(grep -E '^BENCH (PASS|FAIL)' $$dir/released.log | tail -1)" != "BENCH PASS" ]; then \
+	    grep -m 1 -E '^BENCH FAIL' $$dir/released.log || tail -5 $$dir/released.log; \
+	    echo "tnr_cfg_sync_tb: fails on the released crossing, log in $$dir/released.log"; exit 1; \
+	fi; \
+	echo "tnr_cfg_sync_tb: passes on the released crossing"; \
+	if [ "$$(grep -E '^BENCH (PASS|FAIL)' $$dir/sim_dropped_ack.log | tail -1)" = "BENCH PASS" ]; then \
+	    echo "sim_dropped_ack: tnr_cfg_sync_tb passed a bad input"; exit 1; \
+	fi; \
+	grep -q -E "$(BENCH_CHECK_FAULT)" $$dir/sim_dropped_ack.log \
+	    || { echo "sim_dropped_ack: tnr_cfg_sync_tb failed otherwise, log in $$dir/sim_dropped_ack.log"; exit 1; }; \
+	echo "sim_dropped_ack: tnr_cfg_sync_tb fails as expected ($$(grep -m 1 -o -E "$(BENCH_CHECK_FAULT).*" $$dir/sim_dropped_ack.log))"; \
+	echo "bench checks: passed in $$((SECONDS - start)) s, logs in $$dir"
+
+.PHONY: test-bench-checks
+
+# ------------------------------------------------------------------------------
+# Formal
+# ------------------------------------------------------------------------------
+
+FORMAL_DIR  ?= $(BUILD_ROOT)/formal
+PROOF_JOB   := formal/tnr_status_reset.sby
+PROOF_TASKS := ratio1 ratio3 ratio5 cover
+
+# Recovery of the status crossing after an APB reset, from any start state of both sides. TMPDIR is set to /tmp
+# because yosys-abc can hang where it is long.
+proof-status:
+	@mkdir -p $(FORMAL_DIR)
+	@start=$$SECONDS; status=0; log=$(FORMAL_DIR)/status_reset.log; \
+	TMPDIR=/tmp timeout 280 sby -f -j 4 --prefix $(FORMAL_DIR)/status_reset $(PROOF_JOB) $(PROOF_TASKS) > $$log 2>&1 \
+	    || status=1; \
+	for task in $(PROOF_TASKS); do \
+	    result=$$(cut -d ' ' -f 1 $(FORMAL_DIR)/status_reset_$$task/status 2>/dev/null); \
+	    echo "$$task: $${result:-no result}"; \
+	    [ "$$result" = PASS ] || status=1; \
+	done; \
+	grep -E 'failed assertion|Unreached cover|ERROR' $$log; \
+	echo "proof-status: exit $$status in $$((SECONDS - start)) s, log in $$log"; exit $$status
+
+# The first snapshot shown after an APB reset was taken after presetn fell. This fails on 1.0 to 1.2 (the
+# specification's section 12.6) and stays in as a listed miss.
+proof-first-snapshot:
+	@mkdir -p $(FORMAL_DIR)
+	@status=0; log=$(FORMAL_DIR)/first_snapshot.log; \
+	TMPDIR=/tmp timeout 280 sby -f --prefix $(FORMAL_DIR)/status_reset $(PROOF_JOB) first_snapshot > $$log 2>&1 \
+	    || status=1; \
+	result=$$(cut -d ' ' -f 1 $(FORMAL_DIR)/status_reset_first_snapshot/status 2>/dev/null); \
+	echo "first_snapshot: $${result:-no result}"; [ "$$result" = PASS ] || status=1; \
+	grep -m 1 -o -E 'failed assertion [^ ]+ at [^ ]+ step [0-9]+' $$log; exit $$status
+
+# Case name, the part it spoils (the job or the status crossing), the edit and the assertion that must fail
+PROOF_CASES := short_load:job:s/LOAD_EDGES=6/LOAD_EDGES=5/:a_loaded \
+               short_fresh:job:s/FRESH_EDGES=12/FRESH_EDGES=11/:a_fresh \
+               late_load:rtl:/load.=/s/_q[^~]*~ack_sync/_q/:a_fresh
+
+test-proof:
+	@mkdir -p $(FORMAL_DIR)/cases
+	@for entry in $(PROOF_CASES); do \
+	    IFS=: read name part edit expected <<< "$$entry"; \
+	    folder=$(FORMAL_DIR)/cases/$$name; rm -rf $$folder; mkdir -p $$folder; \
+	    if [ $$part = rtl ]; then \
+	        sed "$$edit" rtl/tnr_status_sync.sv > $$folder/tnr_status_sync.sv; \
+	        sed "s|^rtl/tnr_status_sync.sv|$$folder/tnr_status_sync.sv|" $(PROOF_JOB) > $$folder/job.sby; \
+	        cmp -s rtl/tnr_status_sync.sv $$folder/tnr_status_sync.sv && { echo "$$name: no bad input"; exit 1; }; \
+	    else \
+	        sed "/^ratio5:/$$edit" $(PROOF_JOB) > $$folder/job.sby; \
+	        cmp -s $(PROOF_JOB) $$folder/job.sby && { echo "$$name: no bad input"; exit 1; }; \
+	    fi; \
+	    if TMPDIR=/tmp timeout 120 sby -f -d $$folder/run $$folder/job.sby ratio5 > $$folder/run.log 2>&1; then \
+	        echo "$$name: proof passed a bad input"; exit 1; \
+	    fi; \
+	    grep -q -E "failed assertion tnr_status_reset\.$$expected " $$folder/run.log \
+	        || { echo "$$name: proof failed otherwise"; exit 1; }; \
+	    echo "$$name: proof fails as expected ($$(grep -m 1 -o -E 'failed assertion [^ ]+ at [^ ]+ step [0-9]+' $$folder/run.log))"; \
+	done
+
+.PHONY: proof-status proof-first-snapshot test-proof
 
 # ------------------------------------------------------------------------------
 # Sign-off

@@ -67,6 +67,15 @@ part eco1-synth      build   "$MAKE" --no-print-directory LEVEL=tnr_eco1 synth
 part eco1-function   signoff "$SIGNOFF" run -j "$THREADS" signoff/tnr_eco1.toml --only lock,design,bench --out build/signoff/ci_eco1
 part eco1-early      signoff "$SIGNOFF" run -j "$THREADS" signoff/tnr_eco1.toml --early build/tnr_eco1/synth.v --out build/signoff/early_eco1
 
+# ECO 2: 1.1's RTL with the level's bench patch, and its synthesized netlist against the constraints
+part eco2-synth      build   "$MAKE" --no-print-directory LEVEL=tnr_eco2 synth
+part eco2-function   signoff "$SIGNOFF" run -j "$THREADS" signoff/tnr_eco2.toml --only lock,design,bench --out build/signoff/ci_eco2
+part eco2-early      signoff "$SIGNOFF" run -j "$THREADS" signoff/tnr_eco2.toml --early build/tnr_eco2/synth.v --out build/signoff/early_eco2
+
+# Status crossing after an APB reset, and the first snapshot's age, a listed miss
+part proof-status    check   "$MAKE" --no-print-directory proof-status
+part proof-first-snapshot check "$MAKE" --no-print-directory proof-first-snapshot
+
 echo
 echo "=== summary"
 printf '%s\n' "${summary[@]}"

@@ -26,11 +26,12 @@ source $::env(ACTIVITY)
 
 set block [ord::get_db_block]
 
-# Synchronizer stages and the inverters between them
+# Synchronizer stages and the inverters between them. Names keep the DEF's escaped brackets.
 set sync_cells [dict create]
 foreach inst [$block getInsts] {
-    if {![regexp {sync\.sync_q\[[0-9]\]} [$inst getName]]} continue
+    if {![regexp {sync\.sync_q\\?\[([0-9])\\?\]} [$inst getName] -> stage]} continue
     dict set sync_cells [$inst getName] 1
+    if {$stage == 0} continue
     set d_net [[$inst findITerm D] getNet]
     if {$d_net eq "NULL"} continue
     foreach pin [$d_net getITerms] {
@@ -84,7 +85,7 @@ set scene [sta::cmd_scene]
 set cells 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master getType] ni {CORE BLOCK}} continue
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
     set name [$inst getName]
     set cell [sta::find_instance $name]
     if {$cell eq "NULL" || [$cell liberty_cell] eq "NULL"} continue
