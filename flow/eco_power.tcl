@@ -6,10 +6,7 @@ set eco_setup_floor  60.0
 set eco_hold_floor   {fast 9.7 typical 17.0 slow 25.6}
 set eco_batch        1000
 set eco_tolerance    0.05
-set eco_neighbourhood 10.0
-set eco_hold_watch   2.0
-set eco_keep_clear   5.0
-set eco_drive_guard  15.0
+set eco_slew_depth   4
 set eco_barred       {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*}
 set eco_master_form  {^(.+?)x([0-9]+)(f?)_ASAP7_75t_(R|L|SL)$}
 
@@ -95,32 +92,32 @@ proc eco_smaller_drive {name} {
 }
 
 # ------------------------------------------------------------------------------
-# Sites
+# Pins
 # ------------------------------------------------------------------------------
 
-proc eco_index_sites {} {
-    set ::eco_sites [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-        set box [$inst getBBox]
-        dict set ::eco_sites "[$box yMin] [$box xMin]" $inst
+proc eco_pin_shapes {master} {
+    set shapes {}
+    foreach term [[[ord::get_db] findMaster $master] getMTerms] {
+        if {[$term getSigType] in {POWER GROUND}} continue
+        set boxes {}
+        foreach pin [$term getMPins] {
+            foreach box [$pin getGeometry] {
+                lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        lappend shapes [list [$term getName] [lsort $boxes]]
     }
+    lsort -index 0 $shapes
 }
 
-# Fill cells that a wider master would cover on the cell's right, or "none" where a cell other than fill stands there
-proc eco_fill_to_cover {inst master} {
-    set box   [$inst getBBox]
-    set right [expr {[$box xMin] + [[[ord::get_db] findMaster $master] getWidth]}]
-    set x     [$box xMax]
-    set fill  {}
-    while {$x < $right} {
-        set key "[$box yMin] $x"
-        if {![dict exists $::eco_sites $key]} { return none }
-        set neighbour [dict get $::eco_sites $key]
-        if {![eco_is_fill $neighbour]} { return none }
-        lappend fill $neighbour
-        set x [[$neighbour getBBox] xMax]
-    }
-    return $fill
+# A drive step keeps every wire only where the new master is no wider and has the same pin shapes, and where the
+# cell is not mirrored in x: a new master keeps the placement's origin, which for FN and S is the right edge, so
+# such a cell would move and its pins with it.
+proc eco_keeps_wires {inst master new} {
+    set db [ord::get_db]
+    expr {[$inst getOrient] in {R0 MX}
+          && [[$db findMaster $new] getWidth] <= [[$db findMaster $master] getWidth]
+          && [eco_pin_shapes $new] eq [eco_pin_shapes $master]}
 }
 
 # ------------------------------------------------------------------------------
@@ -178,36 +175,50 @@ proc eco_changes {} { eco_read_list $::build/hold/tnr_eco2_changes.txt }
 # Paths that break a rule
 # ------------------------------------------------------------------------------
 
-# Changed cells on a path, or on a net of it as a load: a smaller input capacitance speeds up the driver too. Where
-# there is none, the path lost its slack to the coupling of a rerouted net, so the cells with a new footprint within
-# eco_neighbourhood of its cells are taken.
+# Changed cells on a path, on a net of it as a load (a smaller input capacitance speeds up the driver too), or
+# driving a side input of a cell on it, since the timer gives an output the slowest slew of all its inputs' arcs.
 proc eco_changed_on_path {path changed} {
-    set found [eco_changed_on_points $path $changed]
-    if {[llength $found] > 0 || ![info exists ::eco_moved]} { return $found }
-    set reach [expr {$::eco_neighbourhood * [[ord::get_db_block] getDbUnitsPerMicron]}]
-    set near [dict create]
-    foreach point [get_property $path points] {
-        set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects [get_property $point pin]]]]
-        if {$inst eq "NULL"} continue
-        lassign [eco_centre $inst] x y
-        foreach {name other_x other_y} $::eco_moved {
-            if {abs($other_x - $x) <= $reach && abs($other_y - $y) <= $reach} { dict set near $name 1 }
-        }
-    }
-    dict keys $near
-}
-
-proc eco_changed_on_points {path changed} {
     set found {}
     foreach point [get_property $path points] {
         set pin  [get_property $point pin]
-        set name [get_full_name [get_cells -of_objects $pin]]
+        set cell [get_cells -of_objects $pin]
+        set name [get_full_name $cell]
         if {[dict exists $changed $name]} { dict set found $name 1 }
         if {[get_property $pin direction] ne "output"} continue
-        foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"] {
-            set name [get_full_name [get_cells -of_objects $load]]
+        set neighbours [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"]
+        foreach input [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+            lappend neighbours {*}[get_pins -quiet -of_objects [get_nets -quiet -of_objects $input] -filter "direction == output"]
+        }
+        foreach other $neighbours {
+            set name [get_full_name [get_cells -of_objects $other]]
             if {[dict exists $changed $name]} { dict set found $name 1 }
         }
+    }
+    if {[dict size $found] == 0} { return [eco_changed_behind $path $changed] }
+    dict keys $found
+}
+
+# A slew reaches a side input from further back: the changed cells among the drivers of the path's cells, up to
+# eco_slew_depth levels behind them
+proc eco_changed_behind {path changed} {
+    set found {}
+    set front [lmap point [get_property $path points] { get_cells -of_objects [get_property $point pin] }]
+    set seen [dict create]
+    for {set level 0} {$level < $::eco_slew_depth} {incr level} {
+        set next {}
+        foreach cell $front {
+            foreach input [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+                foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $input] -filter "direction == output"] {
+                    set other [get_cells -of_objects $driver]
+                    set name [get_full_name $other]
+                    if {[dict exists $seen $name]} continue
+                    dict set seen $name 1
+                    if {[dict exists $changed $name]} { dict set found $name 1 }
+                    lappend next $other
+                }
+            }
+        }
+        set front $next
     }
     dict keys $found
 }
@@ -232,7 +243,7 @@ proc eco_endpoint_faults {delay floor baseline changed} {
         set end   [get_full_name [get_property $path endpoint]]
         set slack [get_property $path slack]
         if {[dict exists $baseline $end] && $slack >= [dict get $baseline $end] - $::eco_tolerance} continue
-        lappend faults [list $end $slack [eco_changed_on_path $path $changed]]
+        lappend faults [list $end $slack [eco_changed_on_path $path $changed] [get_property $path endpoint]]
     }
     return $faults
 }
@@ -310,94 +321,108 @@ proc eco_replace {name master} {
     replace_cell [sta::find_instance $name] [lindex [get_lib_cells */$master] 0]
 }
 
-# Cells of 1.1's paths that end within eco_hold_watch of a hold floor, at any corner and mode, binned by position
-proc eco_index_watched {} {
-    set ::eco_watched [dict create]
-    set bin [expr {$::eco_keep_clear * [[ord::get_db_block] getDbUnitsPerMicron]}]
-    foreach path [glob -nocomplain $::build/hold/tnr_eco2_base_watch_*.txt] {
-        foreach name [eco_read_list $path] {
-            set inst [[ord::get_db_block] findInst $name]
-            if {$inst eq "NULL"} continue
-            lassign [eco_centre $inst] x y
-            dict lappend ::eco_watched "[expr {int($x / $bin)}] [expr {int($y / $bin)}]" [list $x $y]
-        }
-    }
+proc eco_power {cell scene} {
+    tcl::mathop::+ {*}[lrange [sta::instance_power $cell $scene] 0 2]
 }
 
-# A drive step reroutes the cell's nets and changes the coupling of its neighbours, so none is made within
-# eco_keep_clear of a watched cell.
-proc eco_near_watched {inst} {
-    set bin   [expr {$::eco_keep_clear * [[ord::get_db_block] getDbUnitsPerMicron]}]
-    lassign [eco_centre $inst] x y
-    set column [expr {int($x / $bin)}]
-    set row    [expr {int($y / $bin)}]
-    foreach dx {-1 0 1} {
-        foreach dy {-1 0 1} {
-            set key "[expr {$column + $dx}] [expr {$row + $dy}]"
-            if {![dict exists $::eco_watched $key]} continue
-            foreach point [dict get $::eco_watched $key] {
-                lassign $point other_x other_y
-                if {abs($other_x - $x) <= $bin && abs($other_y - $y) <= $bin} { return 1 }
-            }
-        }
+# The share of its power that a cell keeps with the new master, read by trying it on the first cell of each pair of
+# masters. Trying every cell would time the design again after each trial.
+proc eco_pair_ratio {cell name master new scene} {
+    set key "$master $new"
+    if {![info exists ::eco_ratio($key)]} {
+        set before [eco_power $cell $scene]
+        eco_replace $name $new
+        set after [eco_power $cell $scene]
+        eco_replace $name $master
+        set ::eco_ratio($key) [expr {$before > 0 ? $after / $before : 1.0}]
     }
-    return 0
+    return $::eco_ratio($key)
 }
 
-# Candidates of one kind as {weight name master new_master}, heaviest first. A threshold swap is weighed by the
-# cell's leakage over its delay, and a drive step by its internal power and leakage over its delay. Hold buffers
-# take no drive step: a smaller buffer is faster at their light loads and would undo the delay they were put in for.
+# Candidates of one kind as {weight name master new_master}, heaviest first. Each is weighed by the power that the
+# new master saves at SS, the cell's power times the share that its pair of masters saves, over the cell's delay,
+# since the slack a step uses grows with the delay. A pair that saves nothing is dropped. Hold buffers take no drive
+# step: a smaller buffer is faster at their light loads and would undo the delay they were put in for.
 proc eco_weighted {kind cells} {
-    set weighted {}
     set scene [sta::cmd_scene]
+    set tried {}
     foreach inst $cells {
         set name   [$inst getName]
         set master [[$inst getMaster] getName]
         if {$kind eq "threshold"} {
             set new [eco_higher_threshold $master]
-        } elseif {[string match hold* $name] || [eco_near_watched $inst]} {
+        } elseif {[string match hold* $name]} {
             set new ""
         } else {
             set new [eco_smaller_drive $master]
-            if {$new ne "" && [eco_fill_to_cover $inst $new] eq "none"} { set new "" }
+            if {$new ne "" && ![eco_keeps_wires $inst $master $new]} { set new "" }
         }
         if {$new eq ""} continue
         set cell [sta::find_instance $name]
-        set guard [expr {$kind eq "drive" ? $::eco_drive_guard : 0.0}]
-        if {[eco_worst_slack $cell] < $::eco_setup_floor + $guard} continue
-        lassign [sta::instance_power $cell $scene] internal switching leakage
-        set saved [expr {$kind eq "threshold" ? $leakage : $internal + $leakage}]
-        lappend weighted [list [expr {$saved / max([eco_delay $cell], 1.0)}] $name $master $new]
+        if {[eco_worst_slack $cell] < $::eco_setup_floor} continue
+        lappend tried [list $cell $name $master $new [eco_delay $cell] [eco_power $cell $scene]]
+    }
+
+    set weighted {}
+    foreach entry $tried {
+        lassign $entry cell name master new delay power
+        set saved [expr {$power * (1.0 - [eco_pair_ratio $cell $name $master $new $scene])}]
+        if {$saved <= 0} continue
+        lappend weighted [list [expr {$saved / max($delay, 1.0)}] $name $master $new]
+    }
+    foreach key [lsort [array names ::eco_ratio]] {
+        puts [format "eco: %-40s keeps %.3f of its power" $key $::eco_ratio($key)]
     }
     lsort -real -decreasing -index 0 $weighted
 }
 
-# Cells of a batch that break the setup or electrical rules at SS go back to the master they had before it, the
-# lightest first and one at a time, so that a cell whose path another return has mended keeps its change. Returns
-# the names that went back.
+# Cells of a batch that break the setup or electrical rules at SS go back to the master they had before it, one at a
+# time and the lightest first, each only while the fault it is on still stands, so that a cell whose path another
+# return has mended keeps its change. Returns the names that went back.
 proc eco_settle {batch weights previous baseline} {
     set returned [dict create]
     for {set pass 1} {$pass <= 10} {incr pass} {
         set members [dict create]
         foreach name $batch { if {![dict exists $returned $name]} { dict set members $name 1 } }
-        set suspects [dict create]
-        dict for {name _} $members {
-            if {[eco_worst_slack [sta::find_instance $name]] < $::eco_setup_floor} { dict set suspects $name 1 }
-        }
-        foreach fault [concat [eco_endpoint_faults max $::eco_setup_floor $baseline $members] \
-                              [eco_electrical_faults $members]] {
-            foreach name [lindex $fault 2] { dict set suspects $name 1 }
-        }
-        if {[dict size $suspects] == 0} break
-        set ranked [lsort -real -index 0 [lmap name [dict keys $suspects] { list [dict get $weights $name] $name }]]
+        set before [dict size $returned]
+
+        set ranked [lsort -real -index 0 [lmap name [dict keys $members] { list [dict get $weights $name] $name }]]
         foreach entry $ranked {
             set name [lindex $entry 1]
-            if {$pass == 1 && [eco_worst_slack [sta::find_instance $name]] >= $::eco_setup_floor} continue
+            if {[eco_worst_slack [sta::find_instance $name]] >= $::eco_setup_floor} continue
             eco_replace $name [dict get $previous $name]
             dict set returned $name 1
+            dict unset members $name
         }
+
+        foreach fault [eco_electrical_faults $members] {
+            foreach name [lindex $fault 2] {
+                if {![dict exists $members $name]} continue
+                eco_replace $name [dict get $previous $name]
+                dict set returned $name 1
+                dict unset members $name
+            }
+        }
+        foreach fault [lsort -real -index 1 [eco_endpoint_faults max $::eco_setup_floor $baseline $members]] {
+            lassign $fault where slack cells pin
+            set cells [lmap name $cells { if {[dict exists $members $name]} { set name } else continue }]
+            if {[llength $cells] == 0 || ![eco_still_faulty $pin $baseline]} continue
+            set lightest [lindex [lsort -real -index 0 [lmap name $cells { list [dict get $weights $name] $name }]] 0 1]
+            eco_replace $lightest [dict get $previous $lightest]
+            dict set returned $lightest 1
+            dict unset members $lightest
+        }
+        if {[dict size $returned] == $before} break
     }
     dict keys $returned
+}
+
+# An endpoint under the setup margin that has lost slack against 1.1
+proc eco_still_faulty {pin baseline} {
+    set floor $::eco_setup_floor
+    set end [get_full_name $pin]
+    if {[dict exists $baseline $end]} { set floor [expr {min($floor, [dict get $baseline $end] - $::eco_tolerance)}] }
+    expr {[get_property $pin slack_max] < $floor}
 }
 
 # Both kinds in turn, in batches, on the released masters. Writes the changes as {name released_master new_master}.
@@ -406,13 +431,12 @@ proc eco_select {} {
     set cells    [eco_logic_cells]
     set released [dict create]
     foreach inst $cells { dict set released [$inst getName] [[$inst getMaster] getName] }
-    eco_index_sites
-    eco_index_watched
     record_figure candidates [llength $cells]
     record_figure leakage_before [format %.2f [eco_leakage_uw]]
 
     foreach kind {threshold drive} {
         set weighted [eco_weighted $kind $cells]
+        puts "eco: [llength $weighted] $kind candidates weighed"
         set taken 0
         set returned 0
         for {set first 0} {$first < [llength $weighted]} {incr first $::eco_batch} {
@@ -427,6 +451,7 @@ proc eco_select {} {
                 lappend batch $name
             }
             set back [eco_settle $batch $weights $previous $baseline]
+            puts "eco: $kind batch from $first, [llength $back] of [llength $batch] back"
             incr taken [expr {[llength $batch] - [llength $back]}]
             incr returned [llength $back]
         }
@@ -444,8 +469,7 @@ proc eco_select {} {
     eco_write_list $::build/hold/tnr_eco2_selected.txt $changes
     record_figure changes [llength $changes]
     record_figure leakage_after [format %.2f [eco_leakage_uw]]
-    eco_route_changes $changes {}
-    save_work
+    eco_refill
 }
 
 proc eco_leakage_uw {} {
@@ -459,46 +483,17 @@ proc eco_leakage_uw {} {
 }
 
 # ------------------------------------------------------------------------------
-# Drive changes in the layout
+# Layout
 # ------------------------------------------------------------------------------
 
-proc eco_footprint {master} {
-    if {![regexp $::eco_master_form $master -> function drive fast]} { return $master }
-    return "$function $drive$fast"
-}
-
-# Cells whose new master has another footprint are set back to a master of the old one, then given the new master
-# inside an incremental route, with the fill on their right removed where the new master is wider and the wires of
-# their nets taken up, so that only those nets are routed again. Threshold swaps keep every wire.
-proc eco_route_changes {changes reverted} {
-    set moves {}
-    foreach change [concat $changes $reverted] {
-        lassign $change name from to
-        if {[eco_footprint $from] eq [eco_footprint $to]} continue
-        set inst [[ord::get_db_block] findInst $name]
-        set now  [[$inst getMaster] getName]
-        if {$now ne $to} continue
-        regexp {_ASAP7_75t_(R|L|SL)$} $to -> vt
-        eco_replace $name [regsub {_ASAP7_75t_(R|L|SL)$} $from _ASAP7_75t_$vt]
-        lappend moves [list $inst $to]
-    }
-    record_figure footprint_changes [llength $moves]
-    if {[llength $moves] == 0} return
-
+# Masters change in place, so the only edit to the layout is fill, laid again around cells that got narrower or went
+# back to a wider master.
+proc eco_refill {} {
     remove_fillers
-    global_route -start_incremental
-    foreach move $moves {
-        lassign $move inst master
-        eco_replace [$inst getName] $master
-        foreach pin [$inst getITerms] {
-            set net [$pin getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-            set wire [$net getWire]
-            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-        }
-    }
-    global_route -end_incremental
-    route_and_fill tnr_eco2_drc.rpt
+    filler_placement $::filler_cells
+    global_connect
+    check_supply_pins
+    check_placement
     save_work
 }
 
@@ -519,14 +514,6 @@ proc eco_write_endpoints {kind delay floor} {
 proc eco_record_baseline {} {
     set floor [dict get $::eco_hold_floor $::corner]
     record_figure hold_under [eco_write_endpoints hold_${::corner}_$::mode min $floor]
-    set watched [dict create]
-    foreach path [eco_endpoints_under min [expr {$floor + $::eco_hold_watch}]] {
-        foreach point [get_property $path points] {
-            dict set watched [get_full_name [get_cells -of_objects [get_property $point pin]]] 1
-        }
-    }
-    eco_write_list $::build/hold/tnr_eco2_base_watch_${::corner}_$::mode.txt [dict keys $watched]
-    record_figure hold_watched [dict size $watched]
     if {$::corner eq "slow" && $::mode eq "func"} {
         record_figure setup_under [eco_write_endpoints setup max $::eco_setup_floor]
     }
@@ -550,20 +537,14 @@ proc eco_record_stage_baseline {} {
 
 # Every rule of the session's corner and mode on the changed layout. The changed cells on each path that breaks one
 # are listed to go back, and a fault with no changed cell on it is counted as left.
-proc eco_note_moved {} {
+proc eco_changed {} {
     set changed [dict create]
-    set ::eco_moved {}
-    foreach change [eco_changes] {
-        lassign $change name released new
-        dict set changed $name 1
-        if {[eco_footprint $released] eq [eco_footprint $new]} continue
-        lappend ::eco_moved $name {*}[eco_centre [[ord::get_db_block] findInst $name]]
-    }
+    foreach change [eco_changes] { dict set changed [lindex $change 0] 1 }
     return $changed
 }
 
 proc eco_check {} {
-    set changed [eco_note_moved]
+    set changed [eco_changed]
     set floor  [dict get $::eco_hold_floor $::corner]
     set faults [eco_endpoint_faults min $floor [eco_baseline hold_${::corner}_$::mode] $changed]
     if {$::corner eq "slow" && $::mode eq "func"} {
@@ -597,7 +578,7 @@ proc eco_check {} {
 # register's D pin is the whole data path. A stage register later than the limit sends the changed cells on its
 # worst path back.
 proc eco_check_stages {} {
-    set changed [eco_note_moved]
+    set changed [eco_changed]
     unset_propagated_clock [all_clocks]
     set limit [lindex [eco_read_list $::build/hold/tnr_eco2_base_stage.txt] 0]
     set back [dict create]
@@ -624,7 +605,7 @@ proc eco_check_stages {} {
     record_figure back [dict size $back]
 }
 
-# The cells that the checks sent back get their released masters, footprint changes inside an incremental route.
+# The cells that the checks sent back get their released masters, and the sites are filled again.
 proc eco_revert {sessions} {
     set back [dict create]
     foreach session $sessions {
@@ -643,6 +624,5 @@ proc eco_revert {sessions} {
     }
     eco_write_list $::build/hold/tnr_eco2_changes.txt $kept
     record_figure reverted [llength $reverted]
-    eco_route_changes {} $reverted
-    save_work
+    eco_refill
 }

@@ -9,7 +9,7 @@ file mkdir $build/reports $build/hold
 
 set frozen $::env(FROZEN_BUILD)
 set work   $build/hold/tnr_eco2.odb
-set eco_session_threads 2
+set eco_session_threads 1
 file copy -force $frozen/final.odb $work
 file copy -force $frozen/final.def [file rootname $work].def
 
