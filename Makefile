@@ -542,7 +542,7 @@ proof-status:
 	echo "proof-status: exit $$status in $$((SECONDS - start)) s, log in $$log"; exit $$status
 
 # The first snapshot shown after an APB reset was taken after presetn fell. This fails on 1.0 to 1.2 (the
-# specification's section 12.6) and stays in as a listed miss.
+# specification's section 12.7) and stays in as a listed miss.
 proof-first-snapshot:
 	@mkdir -p $(FORMAL_DIR)
 	@status=0; log=$(FORMAL_DIR)/first_snapshot.log; \
@@ -594,15 +594,25 @@ check-power-sources: $(GRID_BUILD)/pdn.odb
 
 .PHONY: power-sources check-power-sources
 
-# Every stage to the GDS, the views and the hand-off set, then sign-off and the project's own checks on the final
-# layout, the read-back of the hand-off set among them, for the released block and then each ECO level. Each part
-# runs whatever the others gave, and the target fails where any part failed. SIGNOFF_ARGS=--record renews
-# runs/signoff.csv.
+# Every stage to the GDS, the views and the hand-off set of each level in turn, since an ECO starts from the level
+# before it. Then sign-off and the project's own checks on each final layout, one level at a time (a whole sign-off
+# run takes most of the machine's memory), and the status crossing's proof. Each part runs whatever the others gave,
+# and the target fails where any part failed. A project check that fails passes only as a row of signoff/pending,
+# and a listed check that passes fails. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+LEVEL_CHECKS := check-floorplan check-fanout check-stages check-slvt check-clock scan-shift four-state handoff-check
+LEVEL_CHECKS_tnr_eco2 := check-leakage
+
 signoff:
+	@for level in $(LEVELS); do \
+	    echo "=== build $$level"; \
+	    $(MAKE) --no-print-directory LEVEL=$$level BUILD=$(BUILD_ROOT)/$$level signoff-inputs || exit 1; \
+	done
 	@status=0; for level in $(LEVELS); do \
 	    echo "=== level $$level"; \
 	    $(MAKE) --no-print-directory LEVEL=$$level BUILD=$(BUILD_ROOT)/$$level signoff-level || status=1; \
-	done; exit $$status
+	done; \
+	echo "=== proof"; $(MAKE) --no-print-directory proof-status || status=1; \
+	exit $$status
 
 ifeq ($(LEVEL),tnr)
 SIGNOFF_VARS := -D build=$(BUILD)
@@ -610,18 +620,27 @@ else
 SIGNOFF_VARS := -D build=$(BUILD) -D frozen=$(FROZEN_BUILD)
 endif
 
-signoff-level: check-power-sources $(BUILD)/tnr.gds $(VIEWS) $(HANDOFF_LIST)
+signoff-inputs: check-power-sources $(BUILD)/tnr.gds $(VIEWS) $(HANDOFF_LIST)
+
+signoff-level: signoff-inputs
 	@status=0; \
 	$(SIGNOFF) run -j $(THREADS) signoff/$(LEVEL).toml $(SIGNOFF_VARS) --out $(BUILD)/signoff $(SIGNOFF_ARGS) \
 	    > $(BUILD)/signoff.log 2>&1 || status=1; \
 	grep -E '^\s+fail|^figures|^SIGNOFF' $(BUILD)/signoff.log; \
-	for check in check-floorplan check-fanout check-stages check-slvt check-clock scan-shift four-state handoff-check; do \
+	for check in $(LEVEL_CHECKS) $(LEVEL_CHECKS_$(LEVEL)); do \
 	    echo "== $$check"; \
-	    $(MAKE) --no-print-directory $$check PLACED_DEF=$(ROUTED_DEF) || { echo "$$check FAILED"; status=1; }; \
+	    row=$$(grep -E "^$$check[[:space:]]" signoff/pending 2>/dev/null | head -1); \
+	    if $(MAKE) --no-print-directory $$check PLACED_DEF=$(ROUTED_DEF); then \
+	        [ -z "$$row" ] || { echo "$$check passes but is listed in signoff/pending: remove the row"; status=1; }; \
+	    elif [ -n "$$row" ]; then \
+	        echo "$$check: listed miss in signoff/pending"; \
+	    else \
+	        echo "$$check FAILED"; status=1; \
+	    fi; \
 	done; \
 	exit $$status
 
-.PHONY: signoff signoff-level
+.PHONY: signoff signoff-inputs signoff-level
 
 # ------------------------------------------------------------------------------
 # Each check seen to fail on a bad input

@@ -336,3 +336,74 @@ in the table below.
      - low
      - The stage stops with an error and keeps the work database
      - make test-checks (flow_unmet_hold: a hold bound that no repair may meet)
+
+7 ECO 2
+=======
+
+ECO 2 recovers power on the routed 1.1 database by threshold swaps and
+smaller drives of logic cells, with the clock tree, placement and function
+frozen (specification, section 12). One pass on the plan found K1 to K4. A
+second pass worked concrete cases through the specification's section 12, the
+sign-off configuration and the stage as first written, with trials of its own
+in the timer on the 1.1 database, and found K5 to K10. The cases and their
+settlement are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - XOR2x1 and XNOR2x1 (0.648 um) are wider than their x2 (0.594 um), and the flow bars the xp drives, so a drive step at the same origin overlaps the right neighbour, and legalization would move it
+     - high
+     - A drive step only where the new master is no wider (12.1); the trials narrowed this to steps that keep the pin shapes
+     - sign-off's frozen figures of tnr_eco2 (cells_moved 0); the stage changes masters only and places no cell again
+   * - K2
+     - Hold is judged in the ECO's timing, which read 1.1 at +5.3, +12.7 and +23.3 ps (FF, TT, SS) where sign-off read +4.5, +11.8 and +20.4 ps, so a step that passes the ECO's rule can fail sign-off's figure
+     - medium
+     - No endpoint below 1.1's sign-off worst plus 5.2 ps at that corner and mode, and an endpoint already below keeps its 1.1 slack (12.4)
+     - sign-off's slack check of tnr_eco2 at each corner and mode, against the release record's table
+   * - K3
+     - Sign-off measures power at TT only, where leakage is under 0.1% of 83.1 mW, so the leakage aim had no check
+     - medium
+     - A project script reads leakage at SS on the final netlist and parasitics with the workload's activity and fails above 1.395 mW (12.5)
+     - make check-leakage in make signoff; make test-leakage-check fails it on 1.1's layout (1.4136 mW)
+   * - K4
+     - A swap on s11's worst path can keep the setup margin and still lengthen the slowest stage from 718.7 ps to about 749 ps
+     - low
+     - No update stage above 1.1's slowest, as the stage check's way of timing reads it in the ECO's tool (725.6 ps there) (12.4)
+     - the stage's stage session each round; the project's stage check on the tnr_eco2 layout
+   * - K5
+     - A new master keeps the placement's origin, which for FN and S cells is the right edge: XOR2x2 to XOR2x1 placed FN went from 2160-2754 to 2106-2754, so a narrower or wider flipped cell moves, overlaps its left neighbour or leaves its pins off the wires; 505 of the drive candidates were FN or S
+     - high
+     - Drive steps only on cells placed N or FS, with the same pin shapes and no wider master, so that no cell moves and no wire changes (12.1)
+     - trial r16c's first run stopped in extraction on 290 shorts at flipped inverters before this rule; sign-off's frozen figures, DRC and LVS on 1.2
+   * - K6
+     - With every candidate changed at once and no slack rule, the timer on the 1.1 database reads 52.909 mW of cells at TT, 0.157 mW less (0.108 by threshold, 0.049 by drive), which gives 82.91 mW, above the goal of 82.90; section 12.3 had counted 5,170 drive candidates and halved input capacitances that in fact grow for BUFx4 to BUFx3 and XOR2x2 to XOR2x1
+     - high
+     - Section 12.3 is corrected. The goal was set before the first ECO run and stands; it is listed as missed with its best figure, and leakage at SS is the aim
+     - signoff/pending (tnr_eco2:goals:power_mw) and the release record's power figure
+   * - K7
+     - The order weighed a cell's own power, not what its step saves: XOR2x2 to XOR2x1 saves 0.060 mW of internal power at TT and costs as much in switching, and raises leakage at SS by 1.28 uW, yet ranked near the top
+     - medium
+     - Each candidate is weighed by its power times the share that its pair of masters saves, read by trying the pair, over its delay; pairs that save nothing are dropped (12.4)
+     - the stage log lists the share that each pair keeps
+   * - K8
+     - The power table matched no synchronizer because names keep the DEF's escaped brackets, and dropped the tie cells, so 7 inverters between synchronizer stages counted as logic
+     - low
+     - The pattern takes escaped brackets and the table keeps every cell with a timing view; run r15 repeated
+     - section 12.2's tables (7 synchronizer inverters, 321 tie cells)
+   * - K9
+     - Section 12 gave 30.2 uW for the LVT logic (30.7 makes the sum), 5.9 ps to spare on the setup margin where the ECO's own timing reads 1.1's worst at 36.1 ps (1.5 ps), drive steps for hold buffers that the stage refuses, and only cells on a path as sent back
+     - low
+     - Section 12 corrected
+     - the specification's text
+   * - K10
+     - Six sessions of two threads each ran at once, twelve threads against the flow's pinned four
+     - low
+     - Each session of the stage runs on one thread, seven at most at once
+     - flow/tnr_eco2.tcl

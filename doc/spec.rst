@@ -895,11 +895,11 @@ nets_rerouted   50     about 14 nets that the change touches (the new nets, the
 
 Release 1.2 is release 1.1 with ECO 2, a power recovery on the routed 1.1
 database. It changes the masters of logic cells in place and nothing else, so
-the function, the placement and the clock tree are those of 1.1. The RTL and
-the testbench are 1.1's, and the level's bench patch only adds checks.
+the function, the placement, the wires and the clock tree are those of 1.1. The
+RTL and the testbench are 1.1's, and the level's bench patch only adds checks.
 
 The two kinds of change are given in the table below. Both apply to the
-combinational logic and the hold buffers only.
+combinational logic, and the threshold swap to the hold buffers too.
 
 =========  ===================================================================
 Change     Rule
@@ -907,17 +907,24 @@ Change     Rule
 threshold  SLVT to LVT or LVT to RVT. The kit's twins have the same footprint
            and pins, so no wire changes.
 drive      one step down to the next smaller drive of the same function and
-           threshold that the flow allows (x1 and up), at the same origin,
-           only where the new cell is no wider or the sites that it takes on
-           its right hold fill. XOR2x1 and XNOR2x1 (0.648 um) are wider than
-           their x2 (0.594 um). Freed sites are filled again, and the nets of
-           the cell are routed again incrementally.
+           threshold that the flow allows (x1 and up), only where the new
+           master is no wider, has the same pin shapes, and the cell is placed
+           N or FS. A new master keeps the placement's origin, which for FN and
+           S is the cell's right edge, so a narrower cell placed so would move
+           and take its pins away from the wires. In the kit only INVx2 to
+           INVx1 has the same pin shapes. The site that the narrower cell frees
+           is filled again.
 =========  ===================================================================
 
 The clock tree (its buffers, gates and nets), the registers, the synchronizer
 stages and the inverters between them, the SRAMs, the port drivers (every cell
-on a port's net) and the tie cells keep their masters. No cell is added,
-removed or moved.
+on a port's net) and the tie cells keep their masters. Hold buffers take no
+drive step, because a smaller buffer is faster at their light loads. No cell is
+added, removed or moved, and no net is routed again.
+
+The drive steps were first planned more widely, to every smaller drive at the
+same origin with its nets routed again. Section 12.6 gives the trials that
+narrowed them.
 
 12.2 Where the power goes
 -------------------------
@@ -937,12 +944,14 @@ Group                                 Cells  Internal  Switching  Leakage  Total
 ====================================  =====  ========  =========  =======  ======  =====
 clock tree buffers and gates          414    1.677     2.927      0.0021   4.606   5.5%
 registers (clock pins and internals)  8474   10.237    1.163      0.0043   11.404  13.7%
-combinational logic                   23285  1.646     3.332      0.0046   4.982   6.0%
+combinational logic                   23278  1.646     3.332      0.0046   4.982   6.0%
 hold buffers                          1294   0.221     0.167      0.0001   0.388   0.5%
 port drivers                          551    0.078     0.052      0.0001   0.130   0.2%
+synchronizer inverters                7      0.000     0.000      0.0000   0.000   0.0%
+tie cells                             321    0.000     0.000      0.0000   0.000   0.0%
 SRAMs, Liberty                        10     30.267    0.000      1.2890   31.556  38.0%
 SRAMs, stated in the limits                                                30.000  36.1%
-total                                 34028                                83.066  100%
+total                                 34349                                83.066  100%
 ====================================  =====  ========  =========  =======  ======  =====
 
 The SRAMs, the registers, the clock tree and the port drivers take 77.70 mW
@@ -965,33 +974,31 @@ all cells                             1413.6  1300.3  1295.8
 ====================================  ======  ======  ======
 
 The standard cells leak 124.6 uW at SS, of which the logic and the hold buffers
-take 54.4 uW. The 4,719 logic and hold cells in LVT or SLVT take 30.2 uW of
-that, and the 19,860 in RVT 23.7 uW.
+take 54.4 uW. The 4,719 logic cells in LVT or SLVT take 30.7 uW of that, and
+the 19,853 in RVT 23.7 uW. Every hold buffer is RVT already.
 
 The logic and hold cells are counted by threshold and by drive in the table
 below.
 
-=========  =====  ======  ======
-Threshold  Cells  Drive   Cells
-=========  =====  ======  ======
-SLVT       11     x1      16458
-LVT        4708   x2      6629
-RVT        19860  x3      500
-                  x4      930
-                  x5      45
-                  x6, x6f 14
-                  x8      3
-=========  =====  ======  ======
+=========  =====  =======  =====
+Threshold  Cells  Drive    Cells
+=========  =====  =======  =====
+SLVT       11     x1       16451
+LVT        4708   x2       6629
+RVT        19853  x3       500
+                  x4       930
+                  x5       45
+                  x6, x6f  14
+                  x8       3
+=========  =====  =======  =====
 
 Synthesis and repair left most of the logic in RVT, the kit's highest
-threshold, and at x1, the smallest drive that the flow allows, so 7,755 of the
-24,579 logic and hold cells can change: 4,719 by threshold, 3,357 by drive and
-321 by both. 910 of the drive candidates are XOR2x2 and XNOR2x2, whose x1 is
-wider.
+threshold, and at x1, the smallest drive that the flow allows. 4,719 cells can
+change by threshold and 3,357 have a smaller drive, 321 of them both. Of those
+3,357, 789 are INVx2, the one master whose smaller drive keeps its pin shapes.
 
 The setup slack of the logic and hold cells at SS in ``func``, as the flow's
-extraction reads it, is spread as shown in the table below. The flow reads the
-worst path at 40.5 ps, where sign-off reads 47.3 ps.
+extraction reads it, is spread as shown in the table below.
 
 ==============  =====
 Setup slack ps  Cells
@@ -1001,7 +1008,7 @@ below 47.3      42
 60 to 100       998
 100 to 200      7048
 200 to 400      9920
-400 and more    6452
+400 and more    6445
 ==============  =====
 
 The hold slack of the same cells at each corner and mode is spread as shown in
@@ -1012,39 +1019,53 @@ Hold slack    SS func  SS shift  TT func  TT shift  FF func  FF shift
 ============  =======  ========  =======  ========  =======  ========
 below 10 ps   0        0         0        0         182      176
 10 to 20      0        0         55       63        1295     1069
-20 to 50      275      265       2862     2315      4803     3241
-50 to 100     3731     2831      7568     3479      12907    5020
-100 and more  20573    21483     14094    18722     5392     15073
+20 to 50      275      265       2859     2312      4796     3234
+50 to 100     3726     2826      7564     3475      12907    5020
+100 and more  20571    21481     14094    18722     5392     15073
 worst         21.8     21.6      12.7     12.3      5.3      5.4
 ============  =======  ========  =======  ========  =======  ========
 
 12.3 Reach
 ----------
 
-In the kit's TT views a threshold step lowers a cell's internal power by about
-3% (INVx2, 0.203 to 0.197 per transition at the middle slew) and its leakage
-at SS by 3.5 to 7.7 times (FAx1 3.5, INVx1 5.9, AO32x1 7.7). A drive step lowers
-internal power by about 35% (INVx2 to INVx1, 0.203 to 0.127) and halves the
-input capacitance. The 5,170 drive candidates with 100 ps of setup slack or
-more take 0.66 mW of internal power at TT, and the LVT cells 0.51 mW. The two
-kinds of change can therefore save about 0.23 mW in the drive candidates, up to
-0.1 mW in the nets that drive them and 0.02 mW by threshold, about 0.3 mW or
-0.4% of the power at TT. That is less than 2%, so the power goal is set at
-what the analysis supports, and the main aim is leakage at SS. Swapping the
-LVT logic that has the slack saves up to about 25 uW of the 124.6 uW that the
-standard cells leak there.
+The targets of section 12.5 were set from the estimate in the next paragraph,
+which proved too high. Its corrected figures follow it.
+
+As estimated before the first ECO run, a threshold step lowers a cell's
+internal power at TT by about 3% and its leakage at SS by 3.5 to 7.7 times, and
+a drive step lowers internal power by about 35% (INVx2 to INVx1) and was taken
+to halve the input capacitance. The two kinds of change were estimated to save
+about 0.3 mW at TT, 0.4%, which is less than 2%, so the power goal was set at
+what that estimate supported and the main aim is leakage at SS.
+
+The estimate counted 5,170 drive candidates where section 12.2 has 3,357, and
+the input capacitance does not halve for the commonest steps (BUFx4 to BUFx3
+raises it from 0.54 to 0.63 fF, and XOR2x2 to XOR2x1 from 0.92 to 1.52 fF).
+Trying every candidate in the timer at once on the 1.1 database, with no slack
+rule, saves 0.157 mW at TT (0.108 mW by threshold, 0.049 mW by drive) and gives
+82.91 mW, above the goal (design review, section 7, K6). The goal of 82.90 mW is therefore out of reach of this change, and it is
+listed as missed (section 12.6). Every candidate at once saves 27.3 uW of
+leakage at SS, so the leakage bound needs about 68% of that.
 
 12.4 Rules
 ----------
 
-The candidates are the 7,755 cells of section 12.2. Each threshold swap is
-weighed by the cell's leakage at SS over its delay, and each drive step by its
-internal power and leakage at SS over its delay, both read by the ECO's timer.
-Candidates are taken in that order in batches, each batch is timed at SS in
-``func`` with the flow's extraction, and every cell that breaks a rule goes
-back. The remaining corners and modes are then timed with fresh extraction,
-one a session, and every changed cell on a path that breaks a rule there goes
-back too, before the changed nets are routed and everything is timed again.
+The candidates are the cells of section 12.2 that section 12.1 allows to
+change. Each candidate is weighed by the power that its new master saves at SS
+over its delay, since the slack that a step uses grows with the delay. The
+saving is the cell's power times the share that its pair of masters saves,
+read by trying the pair on its first cell, and a pair that saves nothing is
+dropped. Candidates are taken in that order, all threshold swaps first, in
+batches of 250, and each batch is timed at SS in ``func`` with the flow's
+extraction. A cell of the batch that breaks a rule there goes back, the lightest
+first and one at a time, while its fault stands. Every corner and mode is then
+timed with fresh extraction, one a session, with the stage balance in a session
+of its own, and every changed cell on a path that breaks a rule there goes back
+too, after which all are timed again.
+
+A cell counts as on a path where it is on it, loads one of its nets (its input
+capacitance changes the driver's delay), or drives a side input of a cell on it
+(the timer gives an output the slowest slew of all its inputs' arcs).
 
 A change stands only where every rule in the table below holds after it.
 
@@ -1052,19 +1073,21 @@ A change stands only where every rule in the table below holds after it.
 Rule           Bound, as the ECO's own timing reads it
 =============  ===================================================================
 setup          every path through a changed cell keeps 60 ps at SS in ``func``,
-               and an endpoint under 60 ps keeps its 1.1 slack. The margin lies
-               above 1.1's worst (47.3 ps at sign-off) by the 6.8 ps that the
-               flow's reading lies below sign-off's, with 5.9 ps to spare.
+               and an endpoint under 60 ps keeps its 1.1 slack. The ECO's timing
+               reads 1.1's worst path at 36.1 ps where sign-off reads 47.3 ps,
+               so the margin lies 1.5 ps above sign-off's worst in its terms.
 stage          no update stage's worst register-to-register delay rises above
-               718.7 ps, 1.1's slowest stage (s11), as the stage check reads it
+               1.1's slowest, as the stage check's way of timing reads it in the
+               ECO's tool (725.6 ps; the project's stage check reads 718.7 ps)
 hold           no endpoint falls below 1.1's sign-off worst plus 5.2 ps, which
                is 9.7 ps at FF, 17.0 ps at TT and 25.6 ps at SS, in both modes.
                An endpoint that 1.1 leaves below that floor keeps its 1.1 slack.
 electrical     slew, capacitance and fanout within their limits at every corner
 =============  ===================================================================
 
-The stage fails where a miss is left after three rounds. Equivalence with the
-1.1 RTL is its last step.
+An endpoint keeps its slack within 0.05 ps. The stage fails where a miss is
+left after three rounds, or where a fault has no changed cell on its path.
+Equivalence with the 1.1 RTL is its last step.
 
 12.5 Targets
 ------------
@@ -1072,18 +1095,19 @@ The stage fails where a miss is left after three rounds. Equivalence with the
 Every figure of 1.1 that the change does not aim at is held to 1.1's value or
 better: worst setup and hold slack at each corner and mode, TNS 0, clock
 insertion, skew and port registers, stage balance, fanout, SLVT share, IR drop
-and DRC. The change's own targets are given in the table below, with the
-reason for each bound.
+and DRC. The change's own targets were set before the first ECO run and are
+given in the table below, with the reason for each bound.
 
 ==============  =========  ==========================================================
 Figure          Bound      Basis
 ==============  =========  ==========================================================
-power_mw        82.90      1.1's 83.07 mW less about half of the 0.3 mW in reach
-                           (section 12.3), at TT on the sign-off workload
+power_mw        82.90      1.1's 83.07 mW less about half of the 0.3 mW estimated
+                           to be in reach (section 12.3), at TT on the sign-off
+                           workload
 leakage at SS   1.395 mW   1.1's 1.4136 mW less 18.6 uW, three quarters of what the
-                           LVT logic with slack can save. The standard cells then
-                           leak at most 106 uW, 15% below 1.1. Read by the
-                           project's leakage check on the final netlist.
+                           LVT logic with slack was estimated to save. The
+                           standard cells then leak at most 106 uW, 15% below 1.1.
+                           Read by the project's leakage check on the final netlist.
 cells_added     0          no cell is added
 cells_removed   0          no cell is removed, fill aside
 cells_moved     0          no cell moves
@@ -1092,3 +1116,74 @@ nets_rerouted   9100       the drive candidates have 8,274 signal pins, one net 
                            at most, and about 10% more for neighbours that the
                            router rips up beside them
 ==============  =========  ==========================================================
+
+12.6 Trials
+-----------
+
+Six trial runs of the stage on the 1.1 final database decided its form. The
+figures below are those that each trial printed; the trials' logs were kept in
+their build folders only.
+
+=====  ==============================================  ===========================================
+Trial  Form                                            Result
+=====  ==============================================  ===========================================
+r16a   threshold swaps, and drive steps to every       rerouting a resized cell's nets moved its
+       smaller drive at the same origin, their nets    neighbours' wires; hold at FF fell to
+       routed again                                    -4.2 ps and the stage did not converge
+r16b   as r16a, with drive steps kept off paths        faults stayed on paths with no changed
+       near the hold floor                             cell. Any rerouted wire changes the clock
+                                                       nets' coupling, so the constraints'
+                                                       mean-arrival reference register for the
+                                                       ports moved (nir_q[27] to ad_q[32], whose
+                                                       early latency differs by 1.1 ps) and every
+                                                       input port's hold moved by 1.14 ps. No net
+                                                       is routed again since
+r16c   drive steps only where the wires are kept       first form: INVx2 cells placed FN or S
+                                                       stepped down and their pins left the wires
+                                                       (290 shorts in extraction, design review
+                                                       section 7, K5); second form: faults from
+                                                       side inputs' slews that the first tracing
+                                                       missed
+r16d   section 12.1 and 12.4, batches of 1,000         converged in two rounds; 2,851 cells
+                                                       changed (LVT logic 4,708 to 2,233, 440
+                                                       INVx2 to INVx1), equivalent to the 1.1 RTL;
+                                                       leakage at SS 1.3999 mW, power 83.00 mW
+                                                       at TT
+r16e   as r16d, batches of 250                         3,009 cells changed; leakage at SS
+                                                       1.39993 mW, the lowest of the three
+r16f   as r16e, each candidate weighed by its saving   leakage at SS 1.39994 mW
+       alone, without its delay
+=====  ==============================================  ===========================================
+
+The stage keeps the form of r16e. The three orderings of r16d to r16f end within
+0.1 uW of each other, so what stops the change is the rules, not the order:
+the LVT cells that are left share paths that the setup margin of 60 ps at SS
+leaves no room on. The leakage bound of 1.395 mW and the power goal of
+82.90 mW are missed, and both stand in ``signoff/pending`` with their best
+figures.
+
+12.7 Status after an APB reset
+------------------------------
+
+The status crossing was proved in two-state logic with SymbiYosys
+(``make proof-status``; ``formal/tnr_status_reset.sby``, tasks ratio1, ratio3
+and ratio5, PDR), with the core out of reset, any start state of the ``pclk``
+side and ``presetn`` falling for at least four ``pclk`` edges and then rising
+for good. The tasks take 1, 3 and 5 ``clk`` edges in each ``pclk`` period. In
+each, STATUS loads its first snapshot after the release no later than the
+interface's lag bound (nine ``pclk`` edges after the eighth ``clk`` edge after
+the release), never before the sixth ``pclk`` edge, and by the sixteenth
+``pclk`` edge (the sixth where ``clk`` is three times faster or more). A cover
+task reaches the first load. The four-state failure of the resets runs is
+therefore pessimism of an unknown held in the handshake loop of the request
+and its launch register, not a fault of the design.
+
+The same proof finds one miss (task first_snapshot, ``make
+proof-first-snapshot``, failing at step 158): from the idle state after both
+resets, a snapshot that the core took before ``presetn`` fell, and that was in
+flight when it fell, is still the first that STATUS shows after the release.
+Only snapshots loaded from the twelfth ``pclk`` edge after the release are
+fresh. The miss stands in ``signoff/pending`` as ``proof-first-snapshot``.
+Its fix is planned for a later functional ECO, not this one: the core side's
+synchronized copy of ``presetn`` goes into ``tnr_status_sync``, where a low
+level clears the request and the snapshot as the core's own reset does.

@@ -4,7 +4,7 @@
 
 set eco_setup_floor  60.0
 set eco_hold_floor   {fast 9.7 typical 17.0 slow 25.6}
-set eco_batch        1000
+set eco_batch        250
 set eco_tolerance    0.05
 set eco_slew_depth   4
 set eco_barred       {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*}
