@@ -1031,7 +1031,62 @@ row-ready bank match stuck at 0       In ``tnr_search``, as in release 1.0 (sect
                                       mutant check.
 ====================================  ================================================
 
-8 Not covered
+8 ECO 2
+=======
+
+Release 1.2 is release 1.1 with ECO 2, which changes the masters of logic cells
+in place and no function (specification, section 12). Its RTL is 1.1's, and
+the level's bench patch, applied after ECO 1's to the copy of the sources that
+the level builds, only adds checks.
+
+8.1 Tests
+---------
+
+The additions are given in the table below.
+
+===================  ========================================================  ==========================  ===========
+Test                 Stimulus and checks                                       Run                         Source
+===================  ========================================================  ==========================  ===========
+Acknowledge held     ``tnr_cfg_sync_tb``: a COMMIT is taken, and ``presetn``   unit testbench, 20 pulses   spec 11.1
+                     pulses low for four ``clk`` edges, starting 0 to 19
+                     ``clk`` edges after the take at a drawn point of the
+                     period and at each of the eight ``pclk`` phases in turn.
+                     An acknowledge that follows the request alone leaves
+                     the handshake as it was, so BUSY must clear after
+                     exactly the second ``pclk`` edge after the acknowledge
+                     falls, three ``pclk`` and three ``clk`` edges after the
+                     take; the bench also counts the 20 pulses
+Power-up orders      the reset sweep's power-ups from inside a COMMIT with     resets, both seeds          spec 8.3,
+                     ``presetn`` first and with both pins together now run                                 8.4
+                     at each of the eight phases of every stop as well, 104
+                     power-ups a run where 1.1 had 40
+===================  ========================================================  ==========================  ===========
+
+``make test-bench-checks`` runs the unit testbench on the released
+``tnr_cfg_sync`` and on a copy (``tests/cases/sim_dropped_ack.py``) whose
+acknowledge drops whenever the ``presetn`` synchronizer reads low, the
+behaviour before the fix of design review section 6, J2. The released unit
+passes, and the copy fails on the exact BUSY edge of the new check. Before the
+check, that copy passed every test.
+
+8.2 Status after an APB reset
+-----------------------------
+
+The status crossing's recovery after ``presetn`` is released was proved in
+two-state logic (``make proof-status``; specification, section 12.7). The
+proof covers any start state of the ``pclk`` side with the core out of reset,
+and ``clk`` at one, three and five edges a ``pclk`` period. It shows that the
+four-state failure of the resets runs (section 7.3) is pessimism of an
+unknown held in the handshake loop. The proof's task first_snapshot fails
+(``make proof-first-snapshot``): the first snapshot after the release can be
+one that the core took before ``presetn`` fell. That is a design miss, listed
+in ``signoff/pending`` as ``proof-first-snapshot``, with its fix planned for a
+later functional ECO. ``make test-proof`` sees the proof fail on each of three
+bad inputs: a first-load bound one edge short, a freshness bound one edge
+short, and a copy of the unit whose load no longer waits for the acknowledge
+synchronizer.
+
+9 Not covered
 =============
 
 The scan ports are held idle (``scan_en`` low) and ``scan_out`` is not checked.
@@ -1060,13 +1115,14 @@ reads that their commits make, and the commit run measures no lag at all.
 
 For ECO 1, the power-ups with ``presetn`` first and with both resets together
 are made at one phase for each stop, and only those with ``rst_n`` first at all
-eight. ``presetn`` pulses that a ``pclk`` edge samples but that are shorter than
+eight; ECO 2's bench patch makes all three orders at every phase. ``presetn`` pulses that a ``pclk`` edge samples but that are shorter than
 the minimum length are not played, since the specification gives no outcome for
 them. A second take of the same holding register after a short pulse shows
-neither at the ports nor at the commit unit's outputs, so the rule that an
-acknowledge already up stays up is checked only through BUSY, within its
-bounds. A commit taken one ``clk`` cycle late is caught at the ports only
+neither at the ports nor at the commit unit's outputs, so in 1.1 the rule that
+an acknowledge already up stays up is checked only through BUSY, within its
+bounds; ECO 2's unit testbench checks it at the exact BUSY edge (section 8.1). A commit taken one ``clk`` cycle late is caught at the ports only
 through the take window (section 7.5). The commit testbench plays its
 ``presetn`` cases at the nominal clocks only. Both resets runs fail in the
-four-state simulator from their unknown start (section 7.3), and stay as a
-listed miss of that simulator.
+four-state simulator from their unknown start (section 7.3); the proof of
+section 8.2 shows that this is the simulator's pessimism, and the runs stay in
+as a listed miss of that simulator.
