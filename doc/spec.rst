@@ -1120,7 +1120,7 @@ nets_rerouted   9100       the drive candidates have 8,274 signal pins, one net 
 12.6 Trials
 -----------
 
-Six trial runs of the stage on the 1.1 final database decided its form. The
+Seven trial runs of the stage on the 1.1 final database decided its form. The
 figures below are those that each trial printed; the trials' logs were kept in
 their build folders only.
 
@@ -1153,14 +1153,19 @@ r16e   as r16d, batches of 250                         3,009 cells changed; leak
                                                        1.39993 mW, the lowest of the three
 r16f   as r16e, each candidate weighed by its saving   leakage at SS 1.39994 mW
        alone, without its delay
+r16g   as r16e, with a setup margin of 47.3 ps, the    3,296 cells changed; leakage at SS
+       figure of 1.1's worst slack at sign-off         1.39842 mW; at SS 1,685 of 4,649 threshold
+                                                       swaps still went back on the margin
 =====  ==============================================  ===========================================
 
 The stage keeps the form of r16e. The three orderings of r16d to r16f end within
-0.1 uW of each other, so what stops the change is the rules, not the order:
-the LVT cells that are left share paths that the setup margin of 60 ps at SS
-leaves no room on. The leakage bound of 1.395 mW and the power goal of
-82.90 mW are missed, and both stand in ``signoff/pending`` with their best
-figures.
+0.1 uW of each other, so the order does not limit the change. The margin does
+only in small part: at 47.3 ps (r16g) the stage saved 1.5 uW more and still
+missed the bound by 3.4 uW, because the LVT cells that are left lie on paths
+with too little slack at SS for their swap. The margin stays at 60 ps, which
+keeps sign-off's worst slack clear of 1.1's. The leakage bound of 1.395 mW and
+the power goal of 82.90 mW are missed, and both stand in ``signoff/pending``
+with their best figures.
 
 12.7 Status after an APB reset
 ------------------------------

@@ -29,6 +29,9 @@ r16e   69ce049 with batches    batches of 250, as committed in 5e62ea3          
 r16f   69ce049 with the        each candidate weighed by its saving alone       leakage 0.01 uW above r16e; not kept
        weight changed (not
        committed)
+r16g   5e62ea3 with the        as r16e, setup margin 47.3 ps in place of 60     3,296 cells changed, leakage 1.5 uW below
+       margin changed (not                                                      r16e and 3.4 uW above the bound; not kept
+       committed)
 =====  ======================  ===============================================  ============================================
 
 2 r16a and r16b: rerouted nets move the port reference
@@ -56,26 +59,34 @@ cause was the slew of a side input of a cell on the path, which the timer
 gives the output as the slowest of all its input arcs; the fault tracing now
 covers loads and side inputs.
 
-4 r16d to r16f: three orderings
-===============================
+4 r16d to r16g: three orderings and a margin
+============================================
 
-==============================  ============  ============  ============
-Figure                          r16d          r16e          r16f
-==============================  ============  ============  ============
-Batch                           1,000         250           250
-Weight                          saving over   saving over   saving
-                                delay         delay
-Cells changed                   2,851         3,009         -
-Leakage at SS (mW)              1.3999        1.39993       1.39994
-Power at TT (mW)                83.00         -             -
-Rounds                          2             -             -
-==============================  ============  ============  ============
+==============================  ============  ============  ============  ============
+Figure                          r16d          r16e          r16f          r16g
+==============================  ============  ============  ============  ============
+Batch                           1,000         250           250           250
+Weight                          saving over   saving over   saving        saving over
+                                delay         delay                       delay
+Setup margin (ps)               60            60            60            47.3
+Threshold swaps tried at SS     -             4,560         -             4,649
+Threshold swaps back at SS      -             1,853         -             1,685
+Cells changed                   2,851         3,009         -             3,296
+Leakage at SS (mW)              1.3999        1.39993       1.39994       1.39842
+Power at TT (mW)                83.00         -             -             -
+Rounds                          2             2             -             2
+==============================  ============  ============  ============  ============
 
 A dash marks a figure that the trial's log did not give or that was not read.
 In r16d the LVT logic fell from 4,708 cells to 2,233 and 440 INVx2 became
 INVx1, and equivalence with the 1.1 RTL passed. The three orderings end
-within 0.1 uW of each other, so what limits the change is its rules, not its
-order: the LVT cells that are left share paths on which the setup margin of
-60 ps at SS leaves no room. The stage keeps the form of r16e. The leakage
+within 0.1 uW of each other, so the order does not limit the change. r16g ran
+the form of r16e with the setup margin at 47.3 ps, sign-off's worst slack of
+1.1, in the ECO's reading: 1,685 threshold swaps still went back at SS, and
+leakage fell by only 1.5 uW more, to 3.4 uW above the bound. The LVT cells
+that are left lie on paths with too little slack at SS for their swap. The
+stage keeps the form of r16e, with its margin of 60 ps. r16e's figures were
+repeated exactly by the stage in the release run r17 on the rebuilt 1.1
+database. The leakage
 bound (1.395 mW) and the power goal (82.90 mW) are missed; both stand in
 ``signoff/pending`` with these figures.
