@@ -467,7 +467,7 @@ SIM_CASES := sim_cut_link:scan-shift:FAIL.chain \
              sim_lost_reset:four-state:netlist.+unknown.pready \
              sim_held_valid:four-state:rtl.+unknown.out_valid
 
-test-sim-checks:
+test-sim-checks: $(VIEWS)
 	@mkdir -p $(SIM_DIR)/cases
 	@for entry in $(SIM_CASES); do \
 	    IFS=: read name check expected <<< "$$entry"; \
