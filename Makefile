@@ -295,10 +295,20 @@ picture-routed: doc/tnr_routed.png
 doc/tnr_routed.png: $(BUILD)/final.odb scripts/picture.tcl
 	LAYOUT_DEF=$(BUILD)/final.def PICTURE=$@ $(OPENROAD_RUN) scripts/picture.tcl > $(BUILD)/picture_routed.log 2>&1
 
+# ECO 2's changed cells on the 1.2 layout: threshold swaps in green, drive steps in yellow. The highlights need the
+# GUI, drawn off screen.
+picture-changes: doc/tnr_eco2_changes.png
+
+doc/tnr_eco2_changes.png: $(BUILD_ROOT)/tnr_eco2/final.odb scripts/picture_changes.tcl
+	LAYOUT_DEF=$(BUILD_ROOT)/tnr_eco2/final.def CHANGES=$(BUILD_ROOT)/tnr_eco2/hold/tnr_eco2_changes.txt PICTURE=$@ \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init -no_splash scripts/picture_changes.tcl \
+	    > $(BUILD_ROOT)/tnr_eco2/picture_changes.log 2>&1 || (tail -5 $(BUILD_ROOT)/tnr_eco2/picture_changes.log; false)
+	@grep '^picture_changes' $(BUILD_ROOT)/tnr_eco2/picture_changes.log
+
 early: $(BUILD)/detail_place.odb
 	$(SIGNOFF) run signoff/tnr.toml --early $(BUILD)/detail_place.def
 
-.PHONY: picture picture-routed early
+.PHONY: picture picture-routed picture-changes early
 
 # ------------------------------------------------------------------------------
 # The project's own checks
