@@ -128,7 +128,7 @@ def main():
     if len(sys.argv) not in (2, 3):
         sys.exit(__doc__)
     runs = [summarize(folder) for folder in sys.argv[1:]]
-    labels = ["1.1"] if len(runs) == 1 else ["before", "after"]
+    labels = ["cells"] if len(runs) == 1 else ["before", "after"]
 
     lines = []
     for group in GROUPS:
