@@ -27,3 +27,17 @@ tnr_eco1,setup_slack_ns,0.047319
 tnr_eco1,synth_cells,30509
 tnr_eco1,timed_endpoints,35792
 tnr_eco1,wire_length_um,228183
+tnr_eco2,bench_block_cycles,64
+tnr_eco2,cell_area_um2,5841.07
+tnr_eco2,core_area_um2,20388.4
+tnr_eco2,die_area_um2,21666.1
+tnr_eco2,excepted_endpoints,412
+tnr_eco2,exceptions,12
+tnr_eco2,hold_slack_ns,0.004479
+tnr_eco2,max_delays_ns,0.889
+tnr_eco2,period_ns,0.889
+tnr_eco2,power_mw,83.0005
+tnr_eco2,setup_slack_ns,0.047931
+tnr_eco2,synth_cells,30509
+tnr_eco2,timed_endpoints,35792
+tnr_eco2,wire_length_um,228183
