@@ -696,6 +696,28 @@ test-checks: $(BUILD)/detail_place.odb $(BUILD)/final.odb
 	    echo "$$name: $$check fails as expected"; \
 	done
 
+# The ECO 2 stage on a base layout whose heaviest inverter net is driven by a weak cell of the same footprint: the
+# net breaks the slew limit before the stage changes anything, and the stage must stop on a fault that no changed
+# cell explains.
+ECO2_CASE := $(BUILD_ROOT)/tnr_eco2/cases/flow_weak_driver
+
+test-eco2-stage:
+	@$(MAKE) --no-print-directory LEVEL=tnr_eco1 eco > /dev/null
+	@rm -rf $(ECO2_CASE); mkdir -p $(ECO2_CASE)
+	@GOOD_BUILD=$(BUILD_ROOT)/tnr_eco1 CASE_BUILD=$(ECO2_CASE)/frozen \
+	    $(PNR_RUN) -log $(ECO2_CASE)/case.log tests/cases/flow_weak_driver.tcl > /dev/null 2>&1 \
+	    || { tail -5 $(ECO2_CASE)/case.log; echo "flow_weak_driver: no bad input"; exit 1; }
+	@grep '^flow_weak_driver' $(ECO2_CASE)/case.log
+	@if BUILD=$(ECO2_CASE) FROZEN_BUILD=$(ECO2_CASE)/frozen $(PNR_RUN) -log $(ECO2_CASE)/tnr_eco2.log flow/tnr_eco2.tcl \
+	        > /dev/null 2>&1; then \
+	    echo "flow_weak_driver: tnr_eco2 passed a bad input"; exit 1; \
+	fi
+	@grep -q -E 'eco: [0-9]+ faults with no changed cell on their paths' $(ECO2_CASE)/tnr_eco2.log \
+	    || { tail -5 $(ECO2_CASE)/tnr_eco2.log; echo "flow_weak_driver: tnr_eco2 failed otherwise"; exit 1; }
+	@echo "flow_weak_driver: tnr_eco2 fails as expected ($$(grep -m 1 -o -E 'eco: [0-9]+ faults with no changed cell on their paths' $(ECO2_CASE)/tnr_eco2.log))"
+
+.PHONY: test-eco2-stage
+
 # The clock check reads the final layout and its parasitics, so its case runs apart from the placed ones.
 test-clock-check: $(VIEWS)
 	@mkdir -p $(BUILD)/cases
