@@ -1086,7 +1086,8 @@ electrical     slew, capacitance and fanout within their limits at every corner
 =============  ===================================================================
 
 An endpoint keeps its slack within 0.05 ps. The stage fails where a miss is
-left after three rounds, or where a fault has no changed cell on its path.
+left after three rounds, or where a fault has no changed cell on its path
+(seen on a bad input by ``make test-eco2-stage``).
 Equivalence with the 1.1 RTL is its last step.
 
 12.5 Targets
