@@ -26,18 +26,10 @@ source $::env(ACTIVITY)
 
 set block [ord::get_db_block]
 
-# Synchronizer stages and the inverters between them. Names keep the DEF's escaped brackets.
-set sync_cells [dict create]
-foreach inst [$block getInsts] {
-    if {![regexp {sync\.sync_q\\?\[([0-9])\\?\]} [$inst getName] -> stage]} continue
-    dict set sync_cells [$inst getName] 1
-    if {$stage == 0} continue
-    set d_net [[$inst findITerm D] getNet]
-    if {$d_net eq "NULL"} continue
-    foreach pin [$d_net getITerms] {
-        if {[$pin isOutputSignal]} { dict set sync_cells [[$pin getInst] getName] 1 }
-    }
-}
+# Synchronizer stages and the inverters between them, as the ECO 2 stage finds them. Names keep the DEF's escaped
+# brackets.
+source flow/eco_power.tcl
+set sync_cells [eco_synchronizer_cells]
 
 proc drives_clock {inst} {
     foreach pin [$inst getITerms] {
