@@ -2,16 +2,111 @@
 Astilbe-TNR Release Notes
 ==========================================
 
-Release 1.1 is release 1.0 with ECO 1, at commit 8e36beb. ECO 1 lets the top
-release ``rst_n`` and ``presetn`` in any order at power-up, and start ``pclk``
-after ``clk`` (Astilbe-TNR Specification, sections 8.3 to 8.5 and 11). Run
-r14 built both releases from a clean clone of that commit, with the locked
-limits beside it and an empty build folder, and ``make signoff
-SIGNOFF_ARGS=--release`` gave ``SIGNOFF PASS`` at both levels, ``tnr`` and
-``tnr_eco1``, with every project check passing on both layouts and both
-hand-off sets built and read back.
+Release 1.2 is release 1.1 with ECO 2, a power recovery on the routed 1.1
+database, at commit aa83338 (Astilbe-TNR Specification, section 12). Run r18
+built all three releases from a clean clone of that commit, with the locked
+limits beside it and an empty build folder: 1.0 and 1.1 byte for byte, then
+ECO 2 on 1.1's final database. ``make signoff SIGNOFF_ARGS=--release`` gave
+``SIGNOFF PASS`` at ``tnr`` and ``tnr_eco1``, and ``SIGNOFF FAIL`` at
+``tnr_eco2`` on its power goal alone, an item listed in ``signoff/pending``.
+Release 1.2 is therefore not signed off at the release bars. It misses its
+power goal (83.00 mW at TT against 82.90 mW) and its leakage bound (1.3992 mW
+at SS against 1.395 mW), both listed with their causes; every other check of
+sign-off and of the project passes on its layout, and its hand-off set was
+built and read back.
 
-1 Changes in release 1.1
+Release 1.1 is release 1.0 with ECO 1, at commit 8e36beb, signed off at both
+its levels by run r14 and again by r17 and r18. Release 1.0 is at commit 464b381
+(run r12).
+
+1 Changes in release 1.2
+========================
+
+The change from 1.1 is given in the table below. Nothing else differs.
+
+=====================  ======================================================================
+Item                   Change
+=====================  ======================================================================
+Layout                 3,009 logic cells change master in place: 2,618 to the next higher
+                       threshold (LVT to RVT, SLVT to LVT) and 391 INVx2 to INVx1. No cell
+                       is added, removed or moved, no net is routed again, and the clock
+                       tree, registers, synchronizers, SRAMs, port drivers and tie cells
+                       keep their masters. Cell area 5,846.8 to 5,841.1 um2
+Function               none: the RTL is 1.1's, and the stage proves its final netlist
+                       equal to it
+Power                  83.07 to 83.00 mW at TT on the workload (sign-off); leakage at SS
+                       1.4136 to 1.3992 mW, the standard cells' 124.6 to 110.2 uW
+Timing models          threshold swaps on port paths raise the block input's setup at SS by
+                       54.4 ps and some clock to output arcs by up to 25.8 ps (integration
+                       notes, section 5.2); every interface meets its budgets
+Testbench              ECO 2's bench patch: the acknowledge rule of the commit crossing at
+                       its ports, and power-ups of every order at every phase
+                       (``eco/tnr_eco2.tb.patch``, verification plan 8)
+=====================  ======================================================================
+
+``make LEVEL=tnr_eco2 handoff`` builds the 1.2 hand-off set into
+``build/tnr_eco2/handoff/``, with the same files as 1.0's (section 7.1). 1.0 and
+1.1 stay buildable, each byte for byte as released.
+
+2 Checks run on release 1.2
+===========================
+
+The release run r18 ran the checks given in the table below on the 1.2
+layout, besides repeating every check of 1.0 and 1.1 on theirs.
+
+=====================================  ==========================================================
+Check                                  Result in r18 on release 1.2
+=====================================  ==========================================================
+Sign-off, release bars                 ``SIGNOFF FAIL tnr_eco2``: 29 checks passed, goals failed
+                                       on ``power_mw`` (83.00, at most 82.90), a listed item
+Sign-off, ordinary bars                ``SIGNOFF OPEN tnr_eco2`` (the record run on the same
+                                       layout, before r18): 28 passed, goals open
+Frozen figures                         0 cells added, removed or moved, 3,009 resized, 0 nets
+                                       rerouted (targets 0, 0, 0, 7,755 and 9,100)
+Equivalence in the ECO stage           the final netlist equal to 1.1's RTL
+Leakage at SS                          1.3992 mW against 1.395 mW: fails, a listed miss
+Floorplan and scan structure           pass, as in 1.1
+Fanout, stage balance, SLVT            pass; stages 107 ps from the slowest (s11, 718.7 ps),
+                                       9 SLVT cells
+Clock at SS, FF and TT                 pass, the figures of 1.1
+Scan shift simulation                  pass, 16 of 16 chains
+Four-state simulation                  pass, RTL and netlist
+IR feed points                         pass
+Hand-off read-back                     pass, 9 sessions
+Mutants and coverage                   29 of 30 and 20 of 20; 99.8% of lines, 99.7% of branches
+Status proof                           ``make proof-status`` passes; the first-snapshot task
+                                       fails, a listed miss
+=====================================  ==========================================================
+
+``make test-sim-checks``, ``make test-handoff``, ``make test-clock-check``,
+``make test-bench-checks``, ``make test-proof`` and ``make test-leakage-check``
+ran on the same 1.2 layout after a build from commit a830fab and passed: each
+check failed on its spoiled input as expected.
+
+3 Release 1.2 checks not run and limitations
+============================================
+
+Every item of sections 6 and 7.4 to 7.5 holds for 1.2 too, except where the
+list below settles it.
+
+- Power goal and leakage bound missed, listed in ``signoff/pending``
+  (specification, sections 12.3 and 12.6).
+- The first STATUS snapshot after an APB reset can predate the reset, a design
+  miss found by the proof and listed as ``proof-first-snapshot``; its fix is
+  planned for a later functional ECO (specification, section 12.7). Until then
+  software should wait twelve ``pclk`` cycles after releasing ``presetn``, or
+  take the second snapshot, before trusting STATUS.
+- The resets runs still fail in the four-state simulator from an unknown start;
+  the proof shows this is the simulator's pessimism (verification plan 8.2).
+- Leakage rests on the SRAMs' typical model, which gives them the same
+  1.289 mW at every corner, 92% of the total at SS.
+- ``make test-checks`` was not run for 1.2. The ECO 2 stage's stop on a fault
+  left has a case of its own, ``make test-eco2-stage``: on a copy of 1.1's
+  database whose most loaded INVx1 is an INVxp33 of the same footprint, the
+  stage stops (``eco: 34 faults with no changed cell on their paths``). It was
+  written and run after r18, at the commit that adds it.
+
+4 Changes in release 1.1
 ========================
 
 The change from 1.0 is given in the table below. Nothing else differs.
@@ -33,15 +128,15 @@ Testbench              power-up, release order, short pulse and take window test
 =====================  ======================================================================
 
 ``make LEVEL=tnr_eco1 handoff`` builds the 1.1 hand-off set into
-``build/tnr_eco1/handoff/``, with the same files as 1.0's (section 4.1). 1.0
+``build/tnr_eco1/handoff/``, with the same files as 1.0's (section 7.1). 1.0
 stays buildable: ``make`` without ``LEVEL`` builds it, byte for byte as
 released, and the ECO stage starts from that database.
 
-2 Checks run on release 1.1
+5 Checks run on release 1.1
 ===========================
 
 The release run r14 ran the checks given in the table below on the 1.1
-layout, besides repeating every check of 1.0 (section 4.3).
+layout, besides repeating every check of 1.0 (section 7.3).
 
 =====================================  ==========================================================
 Check                                  Result in r14 on release 1.1
@@ -63,10 +158,10 @@ Hand-off read-back                     pass, 9 sessions
 Mutants and coverage                   29 of 30 and 20 of 20; 99.8% of lines, 99.7% of branches
 =====================================  ==========================================================
 
-3 Release 1.1 checks not run and limitations
+6 Release 1.1 checks not run and limitations
 ============================================
 
-Every item of sections 4.4 and 4.5 holds for 1.1 too. ``make test-checks``
+Every item of sections 7.4 and 7.5 holds for 1.1 too. ``make test-checks``
 ran after r14 and passed, the ECO stage's guard case among its cases, and the
 other spoiled-input checks were not run for 1.1. In addition:
 
@@ -82,7 +177,7 @@ other spoiled-input checks were not run for 1.1. In addition:
 - Sign-off counts no fill in the frozen figures, so the bound on removed cells
   (103) is looser than its basis in the specification.
 
-4 Release 1.0
+7 Release 1.0
 =============
 
 Release 1.0 is the block ``tnr`` at eight absolute-difference units a column,
@@ -93,7 +188,7 @@ nothing open, every project check passing and the hand-off set built and read
 back. The RTL is that of the freeze at commit ebef99e, and the layout is the
 one signed off in runs r10 and r11, rebuilt byte for byte.
 
-4.1 Hand-off set
+7.1 Hand-off set
 ----------------
 
 ``make handoff`` builds the set below into ``build/tnr/handoff/`` from the
@@ -117,7 +212,7 @@ File               Contents
 ``files.txt``      sizes and SHA-256 sums
 =================  ==============================================================
 
-4.2 Tools
+7.2 Tools
 ---------
 
 The tools and their versions are listed in the tool notes (``tools/README.rst``,
@@ -125,7 +220,7 @@ section 1). Sign-off is the installed ``signoff`` command, version 1.6d. The
 project's own checks run in OpenROAD 26Q2, KLayout 0.30.8 and the four-state
 simulator of the tool notes.
 
-4.3 Checks run
+7.3 Checks run
 --------------
 
 The release run r12 ran the checks given in the table below.
@@ -147,7 +242,7 @@ IR feed points                         pass, the committed points match the powe
 Hand-off read-back                     pass, 9 sessions
 =====================================  ==========================================================
 
-4.4 Checks not run
+7.4 Checks not run
 ------------------
 
 The following were not run or not judged in r12.
@@ -169,7 +264,7 @@ The following were not run or not judged in r12.
   ``make test-clock-check`` (the project's checks on spoiled inputs) ran after
   the release run on the same RTL and layout, and passed.
 
-4.5 Known limitations
+7.5 Known limitations
 ---------------------
 
 - The SRAMs have only a typical timing view, derated by 10% at every corner, so

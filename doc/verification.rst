@@ -1086,6 +1086,20 @@ bad inputs: a first-load bound one edge short, a freshness bound one edge
 short, and a copy of the unit whose load no longer waits for the acknowledge
 synchronizer.
 
+8.3 Results
+-----------
+
+In the release run r18, sign-off's bench check of ``tnr_eco2`` passed its 16
+items with the bench patch applied, both resets runs among them, each making
+104 power-ups from inside a COMMIT; the netlist runs passed 24 of 24. Its
+mutant check caught 29 of 30 (control 20 of 20), with the search's row-ready
+survivor of section 6.3 left, and the main testbench reached 99.8% of the
+RTL's lines and 99.7% of its branches. ``make test-bench-checks`` and ``make
+test-proof`` were run on the same RTL at commit a830fab and passed: the unit
+testbench failed the dropped-acknowledge copy (``BUSY clears after pclk edge
+1154, but an acknowledge that follows the request alone clears it after pclk
+edge 1156``), and the proof failed each of its three bad inputs.
+
 9 Not covered
 =============
 

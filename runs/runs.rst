@@ -160,6 +160,33 @@ dash marks a figure that the run's stage does not give.
      - none
      - 0
      - 5,847 (30,509 cells synthesized, 34,339 placed)
+   * - r15
+     - bf32b38
+     - power analysis of release 1.1 at SS, TT and FF, no change
+     - +47.3
+     - 0
+     - +4.5
+     - none
+     - 0
+     - 5,847 (30,509 cells synthesized, 34,339 placed)
+   * - r16a-g
+     - 7ad0b80 to 5e62ea3
+     - ECO 2 stage trials: two stopped on faults, one on shorts, four converged
+     - -
+     - -
+     - -
+     - none
+     - -
+     - -
+   * - r17
+     - 5e62ea3
+     - release 1.2: tnr and tnr_eco1 signed off, tnr_eco2 fails the release bars on its listed power goal, clean checkout
+     - +47.9
+     - 0
+     - +4.5
+     - none
+     - 0
+     - 5,841 (30,509 cells synthesized, 34,339 placed)
 
 2 Records
 =========
@@ -180,3 +207,6 @@ Each run that decided something has a record of its own:
 - ``r12_release.rst``
 - ``r13_eco1_trials.rst``
 - ``r14_release_1_1.rst``
+- ``r15_eco2_analysis.rst``
+- ``r16_eco2_trials.rst``
+- ``r17_release_1_2.rst``
