@@ -86,7 +86,7 @@ the form of r16e with the setup margin at 47.3 ps, sign-off's worst slack of
 leakage fell by only 1.5 uW more, to 3.4 uW above the bound. The LVT cells
 that are left lie on paths with too little slack at SS for their swap. The
 stage keeps the form of r16e, with its margin of 60 ps. r16e's figures were
-repeated exactly by the stage in the release run r17 on the rebuilt 1.1
+repeated exactly by the stage in the release runs r17 and r18 on the rebuilt 1.1
 database. The leakage
 bound (1.395 mW) and the power goal (82.90 mW) are missed; both stand in
 ``signoff/pending`` with these figures.
