@@ -299,7 +299,9 @@ doc/tnr_routed.png: $(BUILD)/final.odb scripts/picture.tcl
 # GUI, drawn off screen.
 picture-changes: doc/tnr_eco2_changes.png
 
-doc/tnr_eco2_changes.png: $(BUILD_ROOT)/tnr_eco2/final.odb scripts/picture_changes.tcl
+doc/tnr_eco2_changes.png: scripts/picture_changes.tcl FORCE
+	@$(MAKE) --no-print-directory LEVEL=tnr_eco2 eco > $(BUILD_ROOT)/picture_changes_eco.log 2>&1 \
+	    || { tail -5 $(BUILD_ROOT)/picture_changes_eco.log; false; }
 	LAYOUT_DEF=$(BUILD_ROOT)/tnr_eco2/final.def CHANGES=$(BUILD_ROOT)/tnr_eco2/hold/tnr_eco2_changes.txt PICTURE=$@ \
 	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init -no_splash scripts/picture_changes.tcl \
 	    > $(BUILD_ROOT)/tnr_eco2/picture_changes.log 2>&1 || (tail -5 $(BUILD_ROOT)/tnr_eco2/picture_changes.log; false)
@@ -699,12 +701,16 @@ test-checks: $(BUILD)/detail_place.odb $(BUILD)/final.odb
 # The ECO 2 stage on a base layout whose heaviest inverter net is driven by a weak cell of the same footprint: the
 # net breaks the slew limit before the stage changes anything, and the stage must stop on a fault that no changed
 # cell explains.
-ECO2_CASE := $(BUILD_ROOT)/tnr_eco2/cases/flow_weak_driver
+ECO2_BASE  := $(BUILD_ROOT)/$(BASE_LEVEL_tnr_eco2)
+ECO2_CASE  := $(BUILD_ROOT)/tnr_eco2/cases/flow_weak_driver
+ECO2_FAULT := eco: [0-9]+ faults with no changed cell on their paths
 
 test-eco2-stage:
-	@$(MAKE) --no-print-directory LEVEL=tnr_eco1 eco > /dev/null
+	@mkdir -p $(ECO2_CASE)
+	@$(MAKE) --no-print-directory LEVEL=$(BASE_LEVEL_tnr_eco2) eco > $(ECO2_CASE).base.log 2>&1 \
+	    || { tail -5 $(ECO2_CASE).base.log; echo "flow_weak_driver: no base layout"; exit 1; }
 	@rm -rf $(ECO2_CASE); mkdir -p $(ECO2_CASE)
-	@GOOD_BUILD=$(BUILD_ROOT)/tnr_eco1 CASE_BUILD=$(ECO2_CASE)/frozen \
+	@GOOD_BUILD=$(ECO2_BASE) CASE_BUILD=$(ECO2_CASE)/frozen \
 	    $(PNR_RUN) -log $(ECO2_CASE)/case.log tests/cases/flow_weak_driver.tcl > /dev/null 2>&1 \
 	    || { tail -5 $(ECO2_CASE)/case.log; echo "flow_weak_driver: no bad input"; exit 1; }
 	@grep '^flow_weak_driver' $(ECO2_CASE)/case.log
@@ -712,9 +718,9 @@ test-eco2-stage:
 	        > /dev/null 2>&1; then \
 	    echo "flow_weak_driver: tnr_eco2 passed a bad input"; exit 1; \
 	fi
-	@grep -q -E 'eco: [0-9]+ faults with no changed cell on their paths' $(ECO2_CASE)/tnr_eco2.log \
+	@grep -q -E '$(ECO2_FAULT)' $(ECO2_CASE)/tnr_eco2.log \
 	    || { tail -5 $(ECO2_CASE)/tnr_eco2.log; echo "flow_weak_driver: tnr_eco2 failed otherwise"; exit 1; }
-	@echo "flow_weak_driver: tnr_eco2 fails as expected ($$(grep -m 1 -o -E 'eco: [0-9]+ faults with no changed cell on their paths' $(ECO2_CASE)/tnr_eco2.log))"
+	@echo "flow_weak_driver: tnr_eco2 fails as expected ($$(grep -m 1 -o -E '$(ECO2_FAULT)' $(ECO2_CASE)/tnr_eco2.log))"
 
 .PHONY: test-eco2-stage
 

@@ -2,8 +2,9 @@
 # picture_changes.tcl    Image of a layout with the cells of a change list highlighted
 # ==============================================================================
 
-# Usage: openroad -exit scripts/picture_changes.tcl, with LAYOUT_DEF, CHANGES (one line a cell: name, old master,
-# new master), PICTURE and the kit's LEF set. Threshold swaps are drawn in one colour and drive steps in another.
+# Usage: openroad -gui scripts/picture_changes.tcl with QT_QPA_PLATFORM=offscreen (highlights need the GUI; the
+# script exits by itself), and LAYOUT_DEF, CHANGES (one line a cell: name, old master, new master), PICTURE and the
+# kit's LEF set. Threshold swaps are drawn in one colour and drive steps in another.
 foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEFS) $::env(MACRO_LEFS)] { read_lef $lef }
 read_def $::env(LAYOUT_DEF)
 
