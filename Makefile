@@ -14,7 +14,7 @@ SHELL := /bin/bash
 
 # The released block is the level tnr. An ECO level is the released RTL and bench with the ECO's patches, and its
 # layout is the released final database with the ECO applied.
-LEVELS     := tnr tnr_eco1 tnr_eco2
+LEVELS     := tnr tnr_eco1 tnr_eco2 tnr_eco3
 LEVEL      ?= tnr
 BUILD_ROOT ?= build
 BUILD      ?= $(BUILD_ROOT)/$(LEVEL)
@@ -22,8 +22,10 @@ BUILD      ?= $(BUILD_ROOT)/$(LEVEL)
 # Each ECO starts from the final database of the level before it, and its patches follow those of that level.
 BASE_LEVEL_tnr_eco1 := tnr
 BASE_LEVEL_tnr_eco2 := tnr_eco1
+BASE_LEVEL_tnr_eco3 := tnr_eco2
 ECO_CHAIN_tnr_eco1  := tnr_eco1
 ECO_CHAIN_tnr_eco2  := tnr_eco1 tnr_eco2
+ECO_CHAIN_tnr_eco3  := tnr_eco1 tnr_eco2 tnr_eco3
 BASE_LEVEL     := $(BASE_LEVEL_$(LEVEL))
 FROZEN_BUILD   ?= $(BUILD_ROOT)/$(BASE_LEVEL)
 RELEASED_BUILD := $(BUILD_ROOT)/tnr
@@ -194,6 +196,7 @@ else
 # The layout of the level before, rebuilt by its own rules, then the ECO stage on it
 ECO_SCRIPTS_tnr_eco1 := flow/eco_cells.tcl
 ECO_SCRIPTS_tnr_eco2 := flow/eco_power.tcl
+ECO_SCRIPTS_tnr_eco3 := flow/eco_cells.tcl
 BASE_DESIGN := $(if $(filter tnr,$(BASE_LEVEL)),design.json,eco/$(BASE_LEVEL).json)
 
 $(FROZEN_BUILD)/final.def: FORCE

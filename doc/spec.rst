@@ -1118,6 +1118,10 @@ nets_rerouted   9100       the drive candidates have 8,274 signal pins, one net 
                            router rips up beside them
 ==============  =========  ==========================================================
 
+The bound on rerouted nets was set for the first form of the change, in which
+the drive steps rerouted the nets of every resized cell. The trials of section
+12.6 dropped that form, and the released stage reroutes no net.
+
 12.6 Trials
 -----------
 
@@ -1190,6 +1194,184 @@ resets, a snapshot that the core took before ``presetn`` fell, and that was in
 flight when it fell, is still the first that STATUS shows after the release.
 Only snapshots loaded from the twelfth ``pclk`` edge after the release are
 fresh. The miss stands in ``signoff/pending`` as ``proof-first-snapshot``.
-Its fix is planned for a later functional ECO, not this one: the core side's
-synchronized copy of ``presetn`` goes into ``tnr_status_sync``, where a low
-level clears the request and the snapshot as the core's own reset does.
+It is fixed in release 1.3 by ECO 3 (section 13), and the miss stands for
+releases 1.0 to 1.2.
+
+13 ECO 3
+========
+
+13.1 Miss
+---------
+
+Release 1.2 misses one rule of the interface. After an APB reset alone, with
+the core running, STATUS is to read 0 until the next snapshot arrives. The
+proof of section 12.7 found that a snapshot that the core took before
+``presetn`` fell, and whose request was in flight when it fell, can still be
+the first that STATUS loads after the release (task first_snapshot, failing at
+step 158 from the idle state after both resets). The ``pclk`` side clears its
+synchronizer and acknowledge, but the core's request stays up, so the ``pclk``
+side takes it once it leaves reset. In 1.2 only snapshots loaded from the
+twelfth ``pclk`` edge after the release are fresh. Software that times a commit
+by STARTED right after an APB reset can read a frame count from before the
+reset and aim the commit at the wrong frame.
+
+13.2 Change
+-----------
+
+Release 1.3 is release 1.2 with ECO 3, a functional ECO on the routed 1.2
+database. The core side of the status crossing treats the APB side's reset as
+its own. ``tnr_cfg_sync`` brings out the output of its synchronizer of
+``presetn`` in ``clk`` (``u_apb_release_sync``, section 8.5), and
+``tnr_status_sync`` holds its request and launch register clear and its
+hold-off counter at 15 while that synchronizer reads the pin low. Nothing is
+launched until the hold-off has run out after the synchronizer reads the
+release, so the first snapshot that STATUS loads after an APB reset is one
+that the core took after the release.
+
+The rest is kept. The snapshot register has no reset, the commit rule of
+section 8.5 is unchanged, and a core reset alone has the outcome of section
+8.4. The snapshot register can load once while the synchronizer reads low,
+because its load term is not gated, but no request follows that load, and the
+next launch loads it again.
+
+In the netlist each of the six registers of the change (``quiet_q[3:0]``,
+``launch_q`` and ``req_q`` of ``u_status_sync``) gets one gate in front of its
+D pin that forces the value that D takes while the core is in reset. The
+registers are scan flops with an inverted output, and synthesis may store a
+register inverted, so the forced value is read from the layout itself, with
+the core reset's synchronizer set to reset by case analysis. The cells are
+given in the table below.
+
+============  ========================  ===============================================
+Cell          Type                      Connection
+============  ========================  ===============================================
+inverter      ``INVx1_ASAP7_75t_R``     synchronizer output to an APB-in-reset net
+OR gate       ``OR2x2_ASAP7_75t_R``     D and APB in reset, for a register whose D is 1
+                                        in reset
+AND gate      ``AND2x2_ASAP7_75t_R``    D and synchronizer output, for a register whose
+                                        D is 0 in reset
+============  ========================  ===============================================
+
+The synchronizer's output net (``eco1_apb_released``, the output of the
+inverter after its second stage) gains the new inverter and AND gates as
+loads beside the commit gate of ECO 1. The new cells go into fill sites
+nearest their registers, and the changed nets are routed incrementally. Hold is
+repaired on the new paths only, at FF, TT and SS, each a session of its own,
+with every 1.2 cell held as it is. A repair buffer goes after the branch point,
+on the new branch, so the commit gate's input keeps its 1.2 wire and driver.
+No register is added. Equivalence with the patched RTL is the stage's last
+step.
+
+13.3 Bound
+----------
+
+Counting edges after the later release of the two reset pins, the first fresh
+snapshot passes the steps given in the table below. The nominal column counts
+each two-flop synchronizer at two edges, and the worst column gives each one
+edge more, as a metastable first stage can take.
+
+=================================================  ==============  ==============
+Step                                               Nominal         Worst
+=================================================  ==============  ==============
+``presetn`` later, release read in ``clk``         clk edge 2      clk edge 3
+``presetn`` later, hold-off run and request up     clk edge 19     clk edge 20
+``rst_n`` later, core logic out of reset           clk edge 3      clk edge 4
+``rst_n`` later, hold-off run and request up       clk edge 20     clk edge 21
+``pclk`` side out of reset after ``presetn``       pclk edge 3     pclk edge 4
+request seen in ``pclk``, snapshot loaded          3rd pclk edge   4th pclk edge
+                                                   after request   after request
+=================================================  ==============  ==============
+
+The request therefore rises by the 21st ``clk`` edge after the later release,
+and STATUS shows a snapshot that the core took after that release by the
+fourth ``pclk`` edge after the 21st ``clk`` edge. A ``pclk`` period holds at most
+six ``clk`` edges in the range the specification covers, so the 21st ``clk``
+edge falls after the third ``pclk`` edge. The ``pclk`` side then leaves reset
+no later than the next ``pclk`` edge, and its synchronizer samples a request
+that has stood since before that edge without an extra edge. The worst case over every ``pclk`` period holding from 1
+to 6 ``clk`` edges, each chosen afresh, is the 25th ``pclk`` edge after the
+later release, where every period holds one ``clk`` edge. At the operating
+clocks, 45 ``clk`` edges fall in 8 ``pclk`` periods, so periods of 5 and 6 edges
+alternate, the 21st ``clk`` edge comes by 18.7 ns and the snapshot by the 8th
+``pclk`` edge (40 ns).
+
+The bound holds after an APB reset alone, after both resets in either order,
+and at power-up with ``rst_n`` released first as section 8.3 allows. After both
+resets the values that STATUS shows are those of 1.2, since no commit is taken
+while ``presetn`` is low, but the first snapshot now follows the hold-off after
+the later release. With ``rst_n`` released 40 ``pclk`` periods before
+``presetn``, 1.2 shows STATUS about six ``pclk`` edges after ``presetn`` rises,
+and 1.3 about 8 at the operating clocks and 22 where the clocks are equal.
+
+13.4 Resets in release 1.3
+--------------------------
+
+The outcomes of section 8.4 hold in release 1.3 with the changes in the table
+below.
+
+=================  ===============================================================================
+Reset              Status in release 1.3
+=================  ===============================================================================
+presetn alone      STATUS reads 0 from the third ``pclk`` edge of the reset until the first fresh
+                   snapshot, which the core took after the release and which arrives by the bound
+                   of section 13.3. A request in flight when the core's synchronizer reads the pin
+                   low is dropped.
+rst_n alone        as in 1.2: STATUS keeps its last value until the first snapshot after the
+                   hold-off
+both, power-up     as in 1.2, with the first snapshot by the bound counted from the later release
+=================  ===============================================================================
+
+A pulse on ``presetn`` shorter than its minimum length is outside the
+specification. If the ``pclk`` side does not sample it, STATUS keeps its value,
+and a request that the core drops may still be taken by the ``pclk`` side up to
+three ``pclk`` edges after it fell. The core side restarts its hold-off at the
+same time, so the next snapshot follows 16 ``clk`` edges (14.2 ns) after the
+synchronizer reads the pin high again, which can fall inside those three edges.
+STATUS may then show, for one snapshot, a value whose fields mix the snapshot in
+flight and the next one. The following snapshot, within the lag bound of the
+interface, is whole. If the ``pclk`` side samples the pulse for fewer than its
+minimum cycles, STATUS may read 0 or its last value until the next snapshot.
+
+13.5 Frozen figures
+-------------------
+
+The ECO is judged against the 1.2 final database. Ports, pin shapes, pin order,
+outline, placement and the clock tree are kept, with no exception, since no
+register is added. The logic is kept but for the new cells, the six D nets of
+the change, and the synchronizer's output net with the configuration unit's
+new output, each excepted by name with its reason. If a register had proved
+needed, it would have been a scan flop on the nearest ``clk`` chain of 547
+flops, clocked from the nearest leaf buffer, with its leaf net an excepted
+clock-tree change and insertion, skew and the port registers measured against
+1.2.
+
+13.6 Targets
+------------
+
+Every figure of 1.2 is held to its 1.2 value or better: setup and hold slack at
+each corner and mode, TNS 0, clock insertion, skew and port registers, stage
+balance, fanout, SLVT share, IR drop, DRC and the scan chains (16 chains of 546
+to 548 flops, as in 1.2). The commit gate's setup and hold slack are reported
+beside 1.2's. Power at TT on the workload and leakage at SS are reported beside
+1.2's and may rise only by the new cells' own share. The change's own targets
+were set before the first ECO run and are given in the table below, with the
+reason for each bound.
+
+==============  ==========  ==========================================================
+Figure          Bound       Basis
+==============  ==========  ==========================================================
+cells_added     19          the seven cells of the change and up to two hold-delay
+                            cells on each of the six new paths, from a synchronizer
+                            output to a register of the same clock, fill aside
+cells_removed   0           fill only, which sign-off does not count
+cells_moved     0           no 1.2 cell moves
+cells_resized   0           repair adds buffers and sizes no 1.2 cell
+nets_rerouted   50          14 nets that the change touches (seven new, six D nets
+                            and the synchronizer's output), two for each repair
+                            buffer, and neighbours that the router reroutes beside
+                            the new cells, as in ECO 1 (15 rerouted for 14 touched)
+power_mw        83.01       1.2's 83.0005 mW plus 0.01 mW for the new cells, which
+                            switch with the snapshots' launch and request only
+leakage at SS   1.3995 mW   1.2's 1.3992 mW plus 0.3 uW for up to 19 new cells,
+                            read by the project's leakage check
+==============  ==========  ==========================================================
