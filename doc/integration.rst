@@ -11,10 +11,10 @@ cells added in fill sites (Astilbe-TNR Specification, section 11). Its pins,
 outline, power grid and clock tree are those of 1.0, and the figures below hold
 for it except where a 1.1 figure is given. Release 1.2 is 1.1's layout with
 ECO 2, which changes the masters of 3,009 logic cells in place and nothing
-else (section 12 of the specification); its figures are 1.1's except for the
-port timing of section 5.2 and the power of section 1. Its leakage at SS is
+else (section 12 of the specification). Its figures are 1.1's except for the
+port timing of section 5.2 and the power of section 1.4. Its leakage at SS is
 1.3992 mW against 1.4136 mW in 1.1, and its power at TT on the workload
-83.00 mW against 83.07 mW (run r18), so the drop figures of section 1.3 hold
+53.00 mW against 53.07 mW (run r18), so the drop figures of section 1.3 hold
 for it unchanged.
 
 1 Power
@@ -54,7 +54,9 @@ grid's resistance lies.
 
 The block's drop from the feed points of section 1.2 to its cell rails is
 compared with its share in the table below. The figures are those of run r10
-on the sign-off workload, which draws 83.1 mW at TT at the full ``clk`` rate.
+on the sign-off workload at TT and the full ``clk`` rate, and runs r12, r14
+and r18 measured the same. Sign-off drew them from its ``power_mw`` of
+83.1 mW, so they are pessimistic (section 1.4).
 
 =====  =============  =============  ===========
 Rail   Block's share  Measured, r10  Margin
@@ -67,6 +69,34 @@ The top must keep its own drop over the block within 1.0% of the supply on
 each rail, measured at the feed points of section 1.2. A top grid with other
 M8 straps gives other feed points, and the block's drop must then be checked
 against its share again.
+
+1.4 Power
+---------
+
+The block's power at TT on the sign-off workload, in the functional mode at
+the full ``clk`` rate, is given for each release in the table below. The first
+figure counts the SRAMs once and is the one that the top should take for the
+block. Sign-off's ``power_mw`` is given beside it, since the power goal of
+release 1.2 is set on it.
+
+=======  ===  =========================  =====================
+Release  Run  Block, SRAMs counted once  Sign-off ``power_mw``
+=======  ===  =========================  =====================
+1.0      r12  53.07 mW                   83.07 mW
+1.1      r14  53.07 mW                   83.07 mW
+1.2      r18  53.00 mW                   83.00 mW
+=======  ===  =========================  =====================
+
+Sign-off's power step reads the SRAMs' power from the kit's Liberty model and
+then adds the 30 mW that the limits state for them (5 mW for each of the two
+``fakeram7_64x256`` and 2.5 mW for each of the eight ``fakeram7_128x64``), so
+``power_mw`` counts the SRAMs twice. The block's figure is ``power_mw`` less
+those 30 mW. The SRAMs take 31.56 mW of it in 1.1 and 1.2 by their Liberty
+model (power tables of run r18). The kit gives that model at the typical
+corner only, so this share is an estimate.
+
+The IR drop of section 1.3 rests on the sum, the cells with the SRAMs' Liberty
+power and the stated 30 mW on top of it, so the drop figures are pessimistic.
 
 2 Pins
 ======

@@ -10,10 +10,10 @@ ECO 2 on 1.1's final database. ``make signoff SIGNOFF_ARGS=--release`` gave
 ``SIGNOFF PASS`` at ``tnr`` and ``tnr_eco1``, and ``SIGNOFF FAIL`` at
 ``tnr_eco2`` on its power goal alone, an item listed in ``signoff/pending``.
 Release 1.2 is therefore not signed off at the release bars. It misses its
-power goal (83.00 mW at TT against 82.90 mW) and its leakage bound (1.3992 mW
-at SS against 1.395 mW), both listed with their causes; every other check of
-sign-off and of the project passes on its layout, and its hand-off set was
-built and read back.
+power goal (sign-off's ``power_mw`` of 83.00 mW at TT against 82.90 mW) and
+its leakage bound (1.3992 mW at SS against 1.395 mW), both listed with their
+causes. Every other check of sign-off and of the project passes on its layout,
+and its hand-off set was built and read back.
 
 Release 1.1 is release 1.0 with ECO 1, at commit 8e36beb, signed off at both
 its levels by run r14 and again by r17 and r18. Release 1.0 is at commit 464b381
@@ -34,8 +34,10 @@ Layout                 3,009 logic cells change master in place: 2,618 to the ne
                        keep their masters. Cell area 5,846.8 to 5,841.1 um2
 Function               none: the RTL is 1.1's, and the stage proves its final netlist
                        equal to it
-Power                  83.07 to 83.00 mW at TT on the workload (sign-off); leakage at SS
-                       1.4136 to 1.3992 mW, the standard cells' 124.6 to 110.2 uW
+Power                  53.07 to 53.00 mW at TT on the workload, the SRAMs counted once.
+                       Sign-off's ``power_mw`` counts them twice and gives 83.07 to
+                       83.00 mW (integration notes, section 1.4). Leakage at SS 1.4136
+                       to 1.3992 mW, the standard cells' 124.6 to 110.2 uW
 Timing models          threshold swaps on port paths raise the block input's setup at SS by
                        54.4 ps and some clock to output arcs by up to 25.8 ps (integration
                        notes, section 5.2); every interface meets its budgets
@@ -43,6 +45,20 @@ Testbench              ECO 2's bench patch: the acknowledge rule of the commit c
                        its ports, and power-ups of every order at every phase
                        (``eco/tnr_eco2.tb.patch``, verification plan 8)
 =====================  ======================================================================
+
+The SRAMs, registers, clock tree and port drivers, which the change may not
+touch, take 47.70 mW of the 53.07 mW that 1.1 draws at TT (run r15,
+Astilbe-TNR Specification, section 12.2). The change therefore lowers power at
+TT by 0.07 mW only, and leakage at SS by 14.4 uW, 12% of the standard cells'.
+The changed cells are shown on the 1.2 layout in the figure below, which
+``make picture-changes`` draws from the build's change list on the final
+layout of runs r17 and r18.
+
+.. figure:: tnr_eco2_changes.png
+   :width: 60%
+
+   ECO 2's changed cells on the 1.2 layout, threshold swaps in green and drive
+   steps in yellow
 
 ``make LEVEL=tnr_eco2 handoff`` builds the 1.2 hand-off set into
 ``build/tnr_eco2/handoff/``, with the same files as 1.0's (section 7.1). 1.0 and
@@ -81,7 +97,9 @@ Status proof                           ``make proof-status`` passes; the first-s
 ``make test-sim-checks``, ``make test-handoff``, ``make test-clock-check``,
 ``make test-bench-checks``, ``make test-proof`` and ``make test-leakage-check``
 ran on the same 1.2 layout after a build from commit a830fab and passed: each
-check failed on its spoiled input as expected.
+check failed on its spoiled input as expected. ``make ci`` passed 13 of 13
+parts on commit aa83338 in 17 minutes 55 seconds, from another fresh clone
+with an empty HOME while r18 loaded the machine.
 
 3 Release 1.2 checks not run and limitations
 ============================================
@@ -100,6 +118,16 @@ list below settles it.
   the proof shows this is the simulator's pessimism (verification plan 8.2).
 - Leakage rests on the SRAMs' typical model, which gives them the same
   1.289 mW at every corner, 92% of the total at SS.
+- One mutant survives sign-off's mutant check in 1.2, as in 1.1, within its
+  bars. It reads a completing row in the search one cycle late, which changes
+  no output, and the unit testbench of the search catches it on a modified
+  copy. The other survivor of section 7.5, a commit taken one ``clk`` cycle
+  late, is caught at the ports by ECO 1's take window (verification plan,
+  sections 6.3 and 7.5).
+- The hand-made copy of section 6 that withdraws the acknowledge during a short
+  ``presetn`` pulse fails ECO 2's unit testbench check (``make
+  test-bench-checks``, verification plan 8.1). The bench of 1.1 still passes
+  it.
 - ``make test-checks`` was not run for 1.2. The ECO 2 stage's stop on a fault
   left has a case of its own, ``make test-eco2-stage``: on a copy of 1.1's
   database whose most loaded INVx1 is an INVxp33 of the same footprint, the
@@ -269,8 +297,9 @@ The following were not run or not judged in r12.
 
 - The SRAMs have only a typical timing view, derated by 10% at every corner, so
   setup (+47.3 ps) and hold (+4.9 ps) and every figure that rests on them are
-  estimates. Power and IR drop count the SRAMs at the specification's fixed
-  figures.
+  estimates. Sign-off's power and IR drop count the SRAMs twice, by their
+  Liberty model and again by the 30 mW that the limits state for them, so
+  both are pessimistic (integration notes, section 1.4).
 - The three SPEF files hold the same values, since the kit has one extraction
   rule set.
 - The Liberty models do not carry the crossing bounds between ``clk`` and
@@ -280,3 +309,34 @@ The following were not run or not judged in r12.
   one ``clk`` cycle late, and a search read of a completing row one cycle late.
   The unit testbenches catch both on modified copies, but the check cannot run
   them on its mutants (verification plan, section 6.3).
+
+8 Release history
+=================
+
+The releases are given in the table below, each with its commit and the run
+that judged it at the release bars.
+
+=======  =======  ===  ==============================================  ==========================================
+Release  Commit   Run  Change                                          Verdict at the release bars
+=======  =======  ===  ==============================================  ==========================================
+1.0      464b381  r12  the block ``tnr`` at eight units a column       ``SIGNOFF PASS``, nothing open
+                       (section 7)
+1.1      8e36beb  r14  ECO 1: ``rst_n`` and ``presetn`` released in    ``SIGNOFF PASS`` at ``tnr`` and
+                       any order at power-up, ``pclk`` may start       ``tnr_eco1``, again in r17 and r18
+                       late, six cells added in fill sites
+                       (section 4)
+1.2      aa83338  r18  ECO 2: a power recovery that changes the        ``SIGNOFF FAIL`` at ``tnr_eco2`` on its
+                       masters of 3,009 logic cells in place           listed power goal, so not signed off
+                       (section 1)
+=======  =======  ===  ==============================================  ==========================================
+
+The findings of each ECO's review are given in the Astilbe-TNR Design Review,
+sections 6 and 7. Each release stays buildable byte for byte. ``make`` without
+``LEVEL`` builds 1.0, ``LEVEL=tnr_eco1`` builds 1.1 and ``LEVEL=tnr_eco2``
+builds 1.2. The 1.0 RTL, bench and design file are locked, and each ECO
+changes them only through its patches in ``eco/``, which make applies to a
+copy in ``build/LEVEL/src/``. Run r17, the first release run of 1.2 at commit
+5e62ea3, rebuilt 1.0 and 1.1 byte for byte and judged the three levels, but
+``tnr_eco2`` failed its record check as well, since sign-off's record held no
+rows for it. The rows were written on the same layout, committed in aa83338
+and the run repeated as r18.

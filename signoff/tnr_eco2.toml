@@ -24,8 +24,9 @@ gds   = "$build/tnr.gds"
 # Frozen layout
 # ------------------------------------------------------------------------------
 
-# The recovery changes masters of logic cells in place, which the logic table allows as sizes, and reroutes the
-# nets of the resized cells. Everything else that 1.1 built stays as it was.
+# The recovery changes masters of logic cells in place, which the logic table allows as sizes, and routes no net
+# again. Everything else that 1.1 built stays as it was. The bound on rerouted nets below was set for the change's
+# first form, whose drive steps rerouted the nets of the resized cells.
 [frozen]
 start = "$frozen/final.def"
 keep  = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
