@@ -379,7 +379,15 @@ HANDOFF_DIR ?= $(HANDOFF)
 handoff-check:
 	@OPENROAD_RUN="$(OPENROAD_RUN)" PYTHON_EXE=$(PYTHON_EXE) python3 scripts/handoff_check.py $(HANDOFF_DIR) $(HANDOFF_DIR)_check
 
-.PHONY: equiv check-floorplan check-fanout check-stages check-slvt checks check-clock handoff-check
+# Setup and hold through ECO 1's commit gate at each corner, a report to set beside the level before
+commit-gate:
+	@status=0; for corner in $(CLOCK_CORNERS); do \
+	    ROUTED_DEF=$(ROUTED_DEF) SPEF=$(BUILD)/views/tnr_$$corner.spef GATE_CORNER=$$corner \
+	        $(OPENROAD_RUN) scripts/commit_gate.tcl > $(BUILD)/commit_gate_$$corner.log 2>&1 || status=1; \
+	    grep -E '^commit gate' $(BUILD)/commit_gate_$$corner.log || { status=1; tail -3 $(BUILD)/commit_gate_$$corner.log; }; \
+	done; exit $$status
+
+.PHONY: equiv check-floorplan check-fanout check-stages check-slvt checks check-clock handoff-check commit-gate
 
 # Hold buffers of the final layout by the endpoint class they serve
 hold-table:
@@ -416,8 +424,9 @@ power-summary: power-tables
 .PHONY: power-tables power-summary
 
 # Leakage of the final layout at SS on the sign-off workload's activity, against the bound of the specification's
-# section 12.5. Sign-off measures power at TT only.
-LEAKAGE_BOUND_MW ?= 1.395
+# section 12.5 for 1.2 and 13.6 for 1.3. Sign-off measures power at TT only.
+LEAKAGE_BOUND_tnr_eco3 := 1.3995
+LEAKAGE_BOUND_MW       ?= $(or $(LEAKAGE_BOUND_$(LEVEL)),1.395)
 LEAKAGE_SPEF     ?= $(BUILD)/views/tnr_SS.spef
 
 check-leakage:
@@ -611,11 +620,12 @@ check-power-sources: $(GRID_BUILD)/pdn.odb
 
 # Every stage to the GDS, the views and the hand-off set of each level in turn, since an ECO starts from the level
 # before it. Then sign-off and the project's own checks on each final layout, one level at a time (a whole sign-off
-# run takes most of the machine's memory), and the status crossing's proof. Each part runs whatever the others gave,
-# and the target fails where any part failed. A project check that fails passes only as a row of signoff/pending,
-# and a listed check that passes fails. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# run takes most of the machine's memory), the status crossing's proof among them. Each part runs whatever the others
+# gave, and the target fails where any part failed. A project check is judged by scripts/pending.sh under the key
+# LEVEL.CHECK, so each release is judged against its own rows. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 LEVEL_CHECKS := check-floorplan check-fanout check-stages check-slvt check-clock scan-shift four-state handoff-check
 LEVEL_CHECKS_tnr_eco2 := check-leakage
+LEVEL_CHECKS_tnr_eco3 := check-leakage
 
 signoff:
 	@for level in $(LEVELS); do \
@@ -644,14 +654,9 @@ signoff-level: signoff-inputs
 	grep -E '^\s+fail|^figures|^SIGNOFF' $(BUILD)/signoff.log; \
 	for check in $(LEVEL_CHECKS) $(LEVEL_CHECKS_$(LEVEL)); do \
 	    echo "== $$check"; \
-	    row=$$(grep -E "^$$check[[:space:]]" signoff/pending 2>/dev/null | head -1); \
-	    if $(MAKE) --no-print-directory $$check PLACED_DEF=$(ROUTED_DEF); then \
-	        [ -z "$$row" ] || { echo "$$check passes but is listed in signoff/pending: remove the row"; status=1; }; \
-	    elif [ -n "$$row" ]; then \
-	        echo "$$check: listed miss in signoff/pending"; \
-	    else \
-	        echo "$$check FAILED"; status=1; \
-	    fi; \
+	    $(MAKE) --no-print-directory $$check PLACED_DEF=$(ROUTED_DEF); result=$$?; \
+	    verdict=$$(bash scripts/pending.sh $(LEVEL).$$check $$result) || status=1; \
+	    echo "$$check: $$verdict"; \
 	done; \
 	exit $$status
 

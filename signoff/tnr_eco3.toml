@@ -24,13 +24,15 @@ gds   = "$build/tnr.gds"
 # Frozen layout
 # ------------------------------------------------------------------------------
 
-# The change adds gates in fill sites on the clk side of the status crossing, and takes the APB side's release from
-# the configuration crossing's synchronizer, whose output net gains loads. Everything else that 1.2 built stays.
+# The change adds gates in fill sites in front of the D pins of the status crossing's clk-side registers, so those
+# registers' next-state logic changes. It also takes the APB side's release from the configuration crossing's
+# synchronizer, whose output net gains loads; the logic item compares next-state logic and reports no change there,
+# and an exception that matches no change fails, so that net is not listed. Everything else that 1.2 built stays.
 [frozen]
 start  = "$frozen/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
-except = []
-reason = "the status crossing's clk side is held clear while the configuration crossing's synchronizer reads the APB side in reset"
+except = ["u_status_sync.quiet_q*", "u_status_sync.launch_q", "u_status_sync.req_q"]
+reason = "the status crossing's clk side is held clear while the configuration crossing's synchronizer of presetn reads the APB side in reset"
 
 # Targets of the change, derived in the specification's section on ECO 3
 [[goal]]
