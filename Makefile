@@ -732,6 +732,31 @@ test-eco2-stage:
 
 .PHONY: test-eco2-stage
 
+# The ECO 3 stage on a base layout whose core reset synchronizer has an open delay stage: the value that each
+# status register takes in reset is then unknown, and the stage must stop before it changes anything.
+ECO3_BASE  := $(BUILD_ROOT)/$(BASE_LEVEL_tnr_eco3)
+ECO3_CASE  := $(BUILD_ROOT)/tnr_eco3/cases/flow_loose_reset
+ECO3_FAULT := eco: .+ has no constant D in reset
+
+test-eco3-stage:
+	@mkdir -p $(ECO3_CASE)
+	@$(MAKE) --no-print-directory LEVEL=$(BASE_LEVEL_tnr_eco3) eco > $(ECO3_CASE).base.log 2>&1 \
+	    || { tail -5 $(ECO3_CASE).base.log; echo "flow_loose_reset: no base layout"; exit 1; }
+	@rm -rf $(ECO3_CASE); mkdir -p $(ECO3_CASE)
+	@GOOD_BUILD=$(ECO3_BASE) CASE_BUILD=$(ECO3_CASE)/frozen \
+	    $(PNR_RUN) -log $(ECO3_CASE)/case.log tests/cases/flow_loose_reset.tcl > /dev/null 2>&1 \
+	    || { tail -5 $(ECO3_CASE)/case.log; echo "flow_loose_reset: no bad input"; exit 1; }
+	@grep '^flow_loose_reset' $(ECO3_CASE)/case.log
+	@if BUILD=$(ECO3_CASE) FROZEN_BUILD=$(ECO3_CASE)/frozen $(PNR_RUN) -log $(ECO3_CASE)/tnr_eco3.log flow/tnr_eco3.tcl \
+	        > /dev/null 2>&1; then \
+	    echo "flow_loose_reset: tnr_eco3 passed a bad input"; exit 1; \
+	fi
+	@grep -q -E '$(ECO3_FAULT)' $(ECO3_CASE)/tnr_eco3.log \
+	    || { tail -5 $(ECO3_CASE)/tnr_eco3.log; echo "flow_loose_reset: tnr_eco3 failed otherwise"; exit 1; }
+	@echo "flow_loose_reset: tnr_eco3 fails as expected ($$(grep -m 1 -o -E '$(ECO3_FAULT)' $(ECO3_CASE)/tnr_eco3.log))"
+
+.PHONY: test-eco3-stage
+
 # The clock check reads the final layout and its parasitics, so its case runs apart from the placed ones.
 test-clock-check: $(VIEWS)
 	@mkdir -p $(BUILD)/cases
