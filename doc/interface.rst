@@ -185,11 +185,12 @@ about 11 ``pclk`` periods at the nominal clocks: a change that just misses a
 snapshot waits for the previous four-phase handshake to finish and for its own
 to reach ``pclk``, each synchronizer taking up to three edges.
 
-After an APB reset alone, in release 1.3, these fields read 0 until the first
-snapshot that the core took after the release arrives, by the fourth ``pclk``
-edge after the 21st ``clk`` edge after ``presetn`` rises. That is at most the
-8th ``pclk`` edge (40 ns) at the operating clocks, and at most the 25th where
-``clk`` is no faster than ``pclk``. After both resets, and at power-up in either
+After an APB reset alone, in release 1.3, these fields read 0 from the fourth
+``pclk`` edge of the reset until the first snapshot that the core took after
+the release arrives. It arrives by the later of the fourth ``pclk`` edge after
+the 21st ``clk`` edge and the seventh ``pclk`` edge after ``presetn`` rises. That
+is at most the 8th ``pclk`` edge (40 ns) at the operating clocks, and at most
+the 25th where ``clk`` is no faster than ``pclk``. After both resets, and at power-up in either
 release order, the same bound counts from the later release. After a core
 reset alone the fields keep their last values until the next snapshot.
 Releases 1.0 to 1.2 can show one snapshot that the core took before

@@ -1195,7 +1195,9 @@ flight when it fell, is still the first that STATUS shows after the release.
 Only snapshots loaded from the twelfth ``pclk`` edge after the release are
 fresh. The miss stands in ``signoff/pending`` as ``proof-first-snapshot``.
 It is fixed in release 1.3 by ECO 3 (section 13), and the miss stands for
-releases 1.0 to 1.2.
+releases 1.0 to 1.2. In 1.3 the first load after an APB reset comes later than
+the figures above, which hold for 1.0 to 1.2, and follows the bound of section
+13.3 instead.
 
 13 ECO 3
 ========
@@ -1258,8 +1260,9 @@ loads beside the commit gate of ECO 1. The new cells go into fill sites
 nearest their registers, and the changed nets are routed incrementally. Hold is
 repaired on the new paths only, at FF, TT and SS, each a session of its own,
 with every 1.2 cell held as it is. A repair buffer goes after the branch point,
-on the new branch, so the commit gate's input keeps its 1.2 wire and driver.
-No register is added. Equivalence with the patched RTL is the stage's last
+on the new branch, so the commit gate keeps its 1.2 driver. Its net gains the
+new loads and their wire, so the setup and hold slack through the commit gate
+are reported beside 1.2's (``make commit-gate``). No register is added. Equivalence with the patched RTL is the stage's last
 step.
 
 13.3 Bound
@@ -1282,13 +1285,18 @@ request seen in ``pclk``, snapshot loaded          3rd pclk edge   4th pclk edge
                                                    after request   after request
 =================================================  ==============  ==============
 
-The request therefore rises by the 21st ``clk`` edge after the later release,
-and STATUS shows a snapshot that the core took after that release by the
-fourth ``pclk`` edge after the 21st ``clk`` edge. A ``pclk`` period holds at most
-six ``clk`` edges in the range the specification covers, so the 21st ``clk``
-edge falls after the third ``pclk`` edge. The ``pclk`` side then leaves reset
-no later than the next ``pclk`` edge, and its synchronizer samples a request
-that has stood since before that edge without an extra edge. The worst case over every ``pclk`` period holding from 1
+The request therefore rises by the 21st ``clk`` edge after the later release.
+The ``pclk`` side samples it from its fifth edge after a ``presetn`` release at
+the latest, and loads the snapshot at its third edge after the first that
+samples the request high, or its fourth with an extra edge. STATUS therefore
+shows a snapshot that the core took after the later release by the later of
+the fourth ``pclk`` edge after the 21st ``clk`` edge and the seventh ``pclk``
+edge after the release.
+
+The specification covers clocks for which every ``pclk`` period holds from 1 to
+6 ``clk`` edges (the operating clocks give 5 or 6). In that range at most 18
+``clk`` edges fall before the third ``pclk`` edge, so the 21st falls after it,
+and the first term of the bound is never the earlier. The worst case over every ``pclk`` period holding from 1
 to 6 ``clk`` edges, each chosen afresh, is the 25th ``pclk`` edge after the
 later release, where every period holds one ``clk`` edge. At the operating
 clocks, 45 ``clk`` edges fall in 8 ``pclk`` periods, so periods of 5 and 6 edges
@@ -1297,9 +1305,11 @@ alternate, the 21st ``clk`` edge comes by 18.7 ns and the snapshot by the 8th
 
 The bound holds after an APB reset alone, after both resets in either order,
 and at power-up with ``rst_n`` released first as section 8.3 allows. After both
-resets the values that STATUS shows are those of 1.2, since no commit is taken
-while ``presetn`` is low, but the first snapshot now follows the hold-off after
-the later release. With ``rst_n`` released 40 ``pclk`` periods before
+resets at the operating clocks, STATUS shows the values of 1.2, since no commit
+is taken while ``presetn`` is low and the first snapshot is loaded before a
+commit written after the release can reach the core. Where ``clk`` is much
+slower, such a commit can reach the core first, and the first snapshot then
+shows CONFIGURED set. With ``rst_n`` released 40 ``pclk`` periods before
 ``presetn``, 1.2 shows STATUS about six ``pclk`` edges after ``presetn`` rises,
 and 1.3 about 8 at the operating clocks and 22 where the clocks are equal.
 
@@ -1312,8 +1322,8 @@ below.
 =================  ===============================================================================
 Reset              Status in release 1.3
 =================  ===============================================================================
-presetn alone      STATUS reads 0 from the third ``pclk`` edge of the reset until the first fresh
-                   snapshot, which the core took after the release and which arrives by the bound
+presetn alone      STATUS reads 0 from the fourth ``pclk`` edge of the reset (the fifth with an
+                   extra synchronizer edge) until the first fresh snapshot, which the core took after the release and which arrives by the bound
                    of section 13.3. A request in flight when the core's synchronizer reads the pin
                    low is dropped.
 rst_n alone        as in 1.2: STATUS keeps its last value until the first snapshot after the
@@ -1328,9 +1338,15 @@ three ``pclk`` edges after it fell. The core side restarts its hold-off at the
 same time, so the next snapshot follows 16 ``clk`` edges (14.2 ns) after the
 synchronizer reads the pin high again, which can fall inside those three edges.
 STATUS may then show, for one snapshot, a value whose fields mix the snapshot in
-flight and the next one. The following snapshot, within the lag bound of the
-interface, is whole. If the ``pclk`` side samples the pulse for fewer than its
-minimum cycles, STATUS may read 0 or its last value until the next snapshot.
+flight and the next one, and the core can load its next snapshot while its
+acknowledge synchronizer still reads the dropped request's acknowledge high,
+which breaks the simulation assertion ``a_request_idle`` of ``tnr_status_sync``.
+That request is then up for one ``clk`` cycle only and can be missed by the
+``pclk`` side. The following snapshot, within the lag bound of the interface,
+is whole. If the ``pclk`` side samples the pulse for fewer than its minimum
+cycles, STATUS may read 0, its last value, or 0 followed by the snapshot in
+flight, until the next snapshot. A test of such pulses must expect both
+effects.
 
 13.5 Frozen figures
 -------------------
@@ -1363,7 +1379,8 @@ Figure          Bound       Basis
 cells_added     19          the seven cells of the change and up to two hold-delay
                             cells on each of the six new paths, from a synchronizer
                             output to a register of the same clock, fill aside
-cells_removed   0           fill only, which sign-off does not count
+cells_removed   0           fill only, which sign-off does not count (ECO 1's 37
+                            removed fill cells read as 0 in run r13)
 cells_moved     0           no 1.2 cell moves
 cells_resized   0           repair adds buffers and sizes no 1.2 cell
 nets_rerouted   50          14 nets that the change touches (seven new, six D nets
@@ -1372,6 +1389,7 @@ nets_rerouted   50          14 nets that the change touches (seven new, six D ne
                             the new cells, as in ECO 1 (15 rerouted for 14 touched)
 power_mw        83.01       1.2's 83.0005 mW plus 0.01 mW for the new cells, which
                             switch with the snapshots' launch and request only
-leakage at SS   1.3995 mW   1.2's 1.3992 mW plus 0.3 uW for up to 19 new cells,
-                            read by the project's leakage check
+leakage at SS   1.3995 mW   1.2's 1.3992 mW, as the project's leakage check read
+                            it in run r18 on the 1.2 sign-off workload, plus
+                            0.3 uW for up to 19 new cells, read by the same check
 ==============  ==========  ==========================================================
