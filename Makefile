@@ -546,58 +546,79 @@ test-bench-checks: $(ECO_READY)
 # Formal
 # ------------------------------------------------------------------------------
 
-FORMAL_DIR  ?= $(BUILD_ROOT)/formal
-PROOF_JOB   := formal/tnr_status_reset.sby
-PROOF_TASKS := ratio1 ratio3 ratio5 cover
+FORMAL_DIR ?= $(BUILD_ROOT)/formal
+PROOF_DIR  := $(FORMAL_DIR)/$(LEVEL)
+PROOF_JOB  := formal/tnr_status_reset.sby
 
-# Recovery of the status crossing after an APB reset, from any start state of both sides. TMPDIR is set to /tmp
+# The RTL under proof is the level's own unless PROOF_RTL names a folder. A status crossing with the apb_released
+# input (release 1.3) takes the second task set, and one without it (1.0 to 1.2) the first.
+ifeq ($(LEVEL),tnr)
+PROOF_RTL ?= rtl
+else
+PROOF_RTL ?= $(ECO_SRC)/rtl
+endif
+PROOF_TASKS      := ratio1 ratio3 ratio5 cover
+PROOF_TASKS_ECO3 := first_snapshot apb_reset both_resets operating cover_bound cover_resets cover_operating cover_floor
+
+# Recovery of the status crossing after a reset, from any start state of both sides. TMPDIR is set to /tmp
 # because yosys-abc can hang where it is long.
-proof-status:
-	@mkdir -p $(FORMAL_DIR)
-	@start=$$SECONDS; status=0; log=$(FORMAL_DIR)/status_reset.log; \
-	TMPDIR=/tmp timeout 280 sby -f -j 4 --prefix $(FORMAL_DIR)/status_reset $(PROOF_JOB) $(PROOF_TASKS) > $$log 2>&1 \
-	    || status=1; \
-	for task in $(PROOF_TASKS); do \
-	    result=$$(cut -d ' ' -f 1 $(FORMAL_DIR)/status_reset_$$task/status 2>/dev/null); \
+proof-status: $(ECO_READY)
+	@mkdir -p $(PROOF_DIR)
+	@start=$$SECONDS; status=0; log=$(PROOF_DIR)/status_reset.log; \
+	[ -f $(PROOF_RTL)/tnr_status_sync.sv ] || { echo "proof-status: no $(PROOF_RTL)/tnr_status_sync.sv"; exit 1; }; \
+	tasks="$(PROOF_TASKS)"; grep -q apb_released $(PROOF_RTL)/tnr_status_sync.sv && tasks="$(PROOF_TASKS_ECO3)"; \
+	rm -rf $(PROOF_DIR)/status_reset_*; \
+	PROOF_RTL=$(PROOF_RTL) TMPDIR=/tmp timeout 600 sby -f -j 4 --prefix $(PROOF_DIR)/status_reset $(PROOF_JOB) $$tasks \
+	    > $$log 2>&1 || status=1; \
+	for task in $$tasks; do \
+	    result=$$(cut -d ' ' -f 1 $(PROOF_DIR)/status_reset_$$task/status 2>/dev/null); \
 	    echo "$$task: $${result:-no result}"; \
 	    [ "$$result" = PASS ] || status=1; \
 	done; \
 	grep -E 'failed assertion|Unreached cover|ERROR' $$log; \
-	echo "proof-status: exit $$status in $$((SECONDS - start)) s, log in $$log"; exit $$status
+	echo "proof-status: $(PROOF_RTL), exit $$status in $$((SECONDS - start)) s, log in $$log"; exit $$status
 
-# The first snapshot shown after an APB reset was taken after presetn fell. This fails on 1.0 to 1.2 (the
-# specification's section 12.7) and stays in as a listed miss.
-proof-first-snapshot:
-	@mkdir -p $(FORMAL_DIR)
-	@status=0; log=$(FORMAL_DIR)/first_snapshot.log; \
-	TMPDIR=/tmp timeout 280 sby -f --prefix $(FORMAL_DIR)/status_reset $(PROOF_JOB) first_snapshot > $$log 2>&1 \
-	    || status=1; \
-	result=$$(cut -d ' ' -f 1 $(FORMAL_DIR)/status_reset_first_snapshot/status 2>/dev/null); \
-	echo "first_snapshot: $${result:-no result}"; [ "$$result" = PASS ] || status=1; \
+# The first snapshot that STATUS loads after an APB reset was taken after presetn rose. This fails on 1.0 to 1.2
+# (the specification's section 12.7), where it stays in as a listed miss, and passes on 1.3.
+proof-first-snapshot: $(ECO_READY)
+	@mkdir -p $(PROOF_DIR)
+	@status=0; log=$(PROOF_DIR)/first_snapshot.log; rm -rf $(PROOF_DIR)/status_reset_first_snapshot; \
+	PROOF_RTL=$(PROOF_RTL) TMPDIR=/tmp timeout 280 sby -f -j 4 --prefix $(PROOF_DIR)/status_reset $(PROOF_JOB) \
+	    first_snapshot > $$log 2>&1 || status=1; \
+	result=$$(cut -d ' ' -f 1 $(PROOF_DIR)/status_reset_first_snapshot/status 2>/dev/null); \
+	echo "first_snapshot: $${result:-no result} on $(PROOF_RTL)"; [ "$$result" = PASS ] || status=1; \
 	grep -m 1 -o -E 'failed assertion [^ ]+ at [^ ]+ step [0-9]+' $$log; exit $$status
 
-# Case name, the part it spoils (the job or the status crossing), the edit and the assertion that must fail
-PROOF_CASES := short_load:job:s/LOAD_EDGES=6/LOAD_EDGES=5/:a_loaded \
-               short_fresh:job:s/FRESH_EDGES=12/FRESH_EDGES=11/:a_fresh \
-               late_load:rtl:/load.=/s/_q[^~]*~ack_sync/_q/:a_fresh
+# Case name, level of the RTL, the part it spoils (the job or the status crossing), the task, the edit and the
+# assertion that must fail
+PROOF_CASES := short_load:tnr:job:ratio5:s/LOAD_EDGES=8/LOAD_EDGES=7/:a_loaded \
+               short_fresh:tnr:job:ratio5:s/FRESH_EDGES=16/FRESH_EDGES=15/:a_fresh \
+               late_load:tnr:rtl:ratio5:/load.=/s/_q[^~]*~ack_sync/_q/:a_fresh \
+               short_bound:tnr_eco3:job:apb_reset:s/BOUND_PCLK=4/BOUND_PCLK=3/:a_bound \
+               open_request:tnr_eco3:rtl:first_snapshot:/assign.restart_hs/s/..~apb_released//:a_first_fresh
 
 test-proof:
+	@$(MAKE) --no-print-directory LEVEL=tnr_eco3 BUILD=$(BUILD_ROOT)/tnr_eco3 eco-src
 	@mkdir -p $(FORMAL_DIR)/cases
 	@for entry in $(PROOF_CASES); do \
-	    IFS=: read name part edit expected <<< "$$entry"; \
+	    IFS=: read name level part task edit expected <<< "$$entry"; \
+	    source=rtl; [ $$level = tnr ] || source=$(BUILD_ROOT)/$$level/src/rtl; \
 	    folder=$(FORMAL_DIR)/cases/$$name; rm -rf $$folder; mkdir -p $$folder; \
 	    if [ $$part = rtl ]; then \
-	        sed "$$edit" rtl/tnr_status_sync.sv > $$folder/tnr_status_sync.sv; \
-	        sed "s|^rtl/tnr_status_sync.sv|$$folder/tnr_status_sync.sv|" $(PROOF_JOB) > $$folder/job.sby; \
-	        cmp -s rtl/tnr_status_sync.sv $$folder/tnr_status_sync.sv && { echo "$$name: no bad input"; exit 1; }; \
+	        cp $$source/tnr_reset_sync.sv $$folder/; \
+	        sed "$$edit" $$source/tnr_status_sync.sv > $$folder/tnr_status_sync.sv; \
+	        cmp -s $$source/tnr_status_sync.sv $$folder/tnr_status_sync.sv && { echo "$$name: no bad input"; exit 1; }; \
+	        cp $(PROOF_JOB) $$folder/job.sby; rtl=$$folder; \
 	    else \
-	        sed "/^ratio5:/$$edit" $(PROOF_JOB) > $$folder/job.sby; \
+	        sed "/^$$task:/$$edit" $(PROOF_JOB) > $$folder/job.sby; \
 	        cmp -s $(PROOF_JOB) $$folder/job.sby && { echo "$$name: no bad input"; exit 1; }; \
+	        rtl=$$source; \
 	    fi; \
-	    if TMPDIR=/tmp timeout 120 sby -f -d $$folder/run $$folder/job.sby ratio5 > $$folder/run.log 2>&1; then \
+	    if PROOF_RTL=$$rtl TMPDIR=/tmp timeout 120 sby -f -j 4 -d $$folder/run $$folder/job.sby $$task \
+	        > $$folder/run.log 2>&1; then \
 	        echo "$$name: proof passed a bad input"; exit 1; \
 	    fi; \
-	    grep -q -E "failed assertion tnr_status_reset\.$$expected " $$folder/run.log \
+	    grep -q -E "failed assertion tnr_status_reset\.([^ ]+\.)?$$expected " $$folder/run.log \
 	        || { echo "$$name: proof failed otherwise"; exit 1; }; \
 	    echo "$$name: proof fails as expected ($$(grep -m 1 -o -E 'failed assertion [^ ]+ at [^ ]+ step [0-9]+' $$folder/run.log))"; \
 	done
@@ -623,7 +644,8 @@ check-power-sources: $(GRID_BUILD)/pdn.odb
 # run takes most of the machine's memory), the status crossing's proof among them. Each part runs whatever the others
 # gave, and the target fails where any part failed. A project check is judged by scripts/pending.sh under the key
 # LEVEL.CHECK, so each release is judged against its own rows. SIGNOFF_ARGS=--record renews runs/signoff.csv.
-LEVEL_CHECKS := check-floorplan check-fanout check-stages check-slvt check-clock scan-shift four-state handoff-check
+LEVEL_CHECKS := check-floorplan check-fanout check-stages check-slvt check-clock scan-shift four-state handoff-check \
+                proof-status proof-first-snapshot
 LEVEL_CHECKS_tnr_eco2 := check-leakage
 LEVEL_CHECKS_tnr_eco3 := check-leakage
 
@@ -636,7 +658,6 @@ signoff:
 	    echo "=== level $$level"; \
 	    $(MAKE) --no-print-directory LEVEL=$$level BUILD=$(BUILD_ROOT)/$$level signoff-level || status=1; \
 	done; \
-	echo "=== proof"; $(MAKE) --no-print-directory proof-status || status=1; \
 	exit $$status
 
 ifeq ($(LEVEL),tnr)

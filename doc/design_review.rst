@@ -407,3 +407,86 @@ settlement are listed in the table below.
      - low
      - Each session of the stage runs on one thread, seven at most at once
      - flow/tnr_eco2.tcl
+
+8 ECO 3
+=======
+
+ECO 3 holds the status crossing's ``clk`` side clear while the core's
+synchronizer of ``presetn`` reads the APB side in reset, as a functional ECO on
+the routed 1.2 database (specification, section 13). One pass on the plan found
+L1 to L4, and the plan was fixed before the RTL patch was written. A second
+pass read only the requirements, the specification and the patched RTL, and
+worked the change through a cycle model of the two synchronizers and the
+crossing, from random start states, at the operating clocks and with 1 to 6
+``clk`` edges in each ``pclk`` period, with metastable first stages, an APB
+reset at each phase of the handshake, a core reset alone, both resets in
+either order, power-up with ``pclk`` starting late and short ``presetn`` pulses.
+It found no fault of the RTL within the specification's limits, confirmed that
+the bound of section 13.3 is reached (25 ``pclk`` edges at one ``clk`` edge a
+period, 8 at the operating clocks), and found M1 to M7 in the documents around
+it. The cases and their settlement are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - At 1.125 GHz and 200 MHz, periods of 5 and 6 ``clk`` edges alternate; a proof at fixed ratios of 1, 3 and 5 never builds a six-edge period or the drift between them, and gives the interface no bound at the operating clocks
+     - medium
+     - The proof lets each ``pclk`` period hold 1 to 6 ``clk`` edges, chosen afresh, with one extra edge at each synchronizer, and one worst-case bound is stated (13.3)
+     - the status proof on 1.3's RTL; bench runs at the operating clocks and at equal clocks
+   * - L2
+     - With ``rst_n`` released first and ``presetn`` 40 ``pclk`` periods later, 1.2 shows STATUS about six ``pclk`` edges after the release and 1.3 about 8 at the operating clocks and 22 at equal clocks
+     - low
+     - The bound counts from the later release, and both resets no longer claim 1.2's timing (13.3)
+     - the power-up runs of the ECO's bench
+   * - L3
+     - The new gates load ECO 1's synchronizer output, so that net changes and the configuration unit gains an output; a hold-delay cell on the shared trunk would slow the commit gate
+     - low
+     - Repair buffers go on the new branch, the stage checks that the commit gate keeps its driver, and the commit gate's slack is reported beside 1.2's (13.2, 13.5)
+     - the stage's check in every corner session; make commit-gate on 1.2 and 1.3
+   * - L4
+     - A flop added to a chain of 548 breaks the one-flop balance, and a new sink on a kept leaf moves insertion and skew by chance
+     - low
+     - A needed flop would go on a chain of 547 with its leaf as an excepted change; none was needed (13.5)
+     - the project's scan and clock checks on the 1.3 layout
+   * - M1
+     - At one ``clk`` edge a ``pclk`` period the request rises at ``clk`` edge 19 and the first load is at ``pclk`` edge 22, after the sixteenth-edge figure and the lag bound that section 12.7 proves for 1.0 to 1.2, so those tasks fail on 1.3
+     - medium
+     - Section 12.7 says its figures hold for 1.0 to 1.2; the interface states the bound after an APB reset, and the proof of 1.3 checks that bound
+     - the status proof on 1.3's RTL
+   * - M2
+     - Trial r16e read 1.39993 mW of leakage while the bound of 13.6 starts from 1.3992 mW; if r16e's figure were 1.2's, the bound would be missed before any cell is added
+     - medium
+     - 13.6 names its source: the leakage check of release run r18 on 1.2's own sign-off workload, where r16e had 1.1's
+     - make check-leakage on the 1.3 layout
+   * - M3
+     - Section 11.3 counted fill in ECO 1's cells removed (103), while 13.6 sets 0 for the same kind of change
+     - medium
+     - 13.6 rests on sign-off's own count, which left ECO 1's 37 removed fill cells out in run r13
+     - sign-off's frozen figures of tnr_eco3
+   * - M4
+     - Above six ``clk`` edges a ``pclk`` period, the request rises before the ``pclk`` side leaves reset, and the first load comes at the seventh ``pclk`` edge, later than the fourth edge after the 21st ``clk`` edge
+     - low
+     - The clock range is stated, and the bound is the later of the two terms (13.3, interface)
+     - the specification's text; the proof covers 1 to 6 edges
+   * - M5
+     - STATUS clears at the fourth ``pclk`` edge of an APB reset, not the third; and at one ``clk`` edge a period a commit written after both resets can reach the core before the first snapshot, which then shows CONFIGURED set where 1.2 showed 0
+     - low
+     - 13.3 and 13.4 corrected
+     - the specification's text
+   * - M6
+     - A ``presetn`` pulse that no ``pclk`` edge samples makes the core drop a request that the ``pclk`` side may still take, and reload while its acknowledge synchronizer reads high, which breaks the assertion ``a_request_idle`` (7 of 3,000 model pulses)
+     - low
+     - Outside the specification, and it cannot be closed without a register; 13.4 states both effects
+     - the specification's text; no bench run pulses ``presetn`` below its minimum during a status handshake
+   * - M7
+     - The commit gate's net gains the new loads and their wire, while 13.2 said it kept its 1.2 wire
+     - low
+     - 13.2 says the driver is kept and reports the slack beside 1.2's
+     - make commit-gate

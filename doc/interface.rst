@@ -188,15 +188,15 @@ to reach ``pclk``, each synchronizer taking up to three edges.
 After an APB reset alone, in release 1.3, these fields read 0 from the fourth
 ``pclk`` edge of the reset until the first snapshot that the core took after
 the release arrives. It arrives by the later of the fourth ``pclk`` edge after
-the 21st ``clk`` edge and the seventh ``pclk`` edge after ``presetn`` rises. That
+the 21st ``clk`` edge and the eighth ``pclk`` edge after ``presetn`` rises. That
 is at most the 8th ``pclk`` edge (40 ns) at the operating clocks, and at most
-the 25th where ``clk`` is no faster than ``pclk``. After both resets, and at power-up in either
+the 24th (25th after both resets) where ``clk`` is no faster than ``pclk``. After both resets, and at power-up in either
 release order, the same bound counts from the later release. After a core
 reset alone the fields keep their last values until the next snapshot.
 Releases 1.0 to 1.2 can show one snapshot that the core took before
 ``presetn`` fell as the first after an APB reset, and their fields are fresh
-only from about the twelfth ``pclk`` edge after the release (specification,
-sections 12.7 and 13).
+only from the 16th to the 23rd ``pclk`` edge after the release, depending on
+the clocks (specification, sections 12.7 and 13).
 
 A commit applies to the first frame whose first beat on any port comes after the
 core took the commit. Software that runs frames back to back aims a commit at

@@ -1175,29 +1175,41 @@ with their best figures.
 12.7 Status after an APB reset
 ------------------------------
 
-The status crossing was proved in two-state logic with SymbiYosys
-(``make proof-status``; ``formal/tnr_status_reset.sby``, tasks ratio1, ratio3
-and ratio5, PDR), with the core out of reset, any start state of the ``pclk``
-side and ``presetn`` falling for at least four ``pclk`` edges and then rising
-for good. The tasks take 1, 3 and 5 ``clk`` edges in each ``pclk`` period. In
-each, STATUS loads its first snapshot after the release no later than the
-interface's lag bound (nine ``pclk`` edges after the eighth ``clk`` edge after
-the release), never before the sixth ``pclk`` edge, and by the sixteenth
-``pclk`` edge (the sixth where ``clk`` is three times faster or more). A cover
-task reaches the first load. The four-state failure of the resets runs is
-therefore pessimism of an unknown held in the handshake loop of the request
-and its launch register, not a fault of the design.
+The status crossing is proved in two-state logic with SymbiYosys (``make
+proof-status``; ``formal/tnr_status_reset.sby``, PDR for proofs and bounded
+model checking for covers), with the core out of reset, any start state of
+both sides and ``presetn`` falling for at least four ``pclk`` edges and then
+rising for good. Every ``pclk`` period holds any number of ``clk`` edges in a
+range, chosen afresh in each period, and the first stage of each two-flop
+synchronizer may keep its old value for one edge whenever its input differs
+from it, never at two edges in a row (``formal/tnr_sync_late.sv``, read in
+place of ``tnr_sync``). The results on the RTL of releases 1.0 to 1.2, whose
+status crossing is the same, are given in the table below, counting edges
+after the release.
+
+============  =================  ===========  ===========  =========================
+Task          clk edges a pclk   First load   All loads    First load by
+              period             by pclk      fresh from
+============  =================  ===========  ===========  =========================
+ratio1        1 to 6             17th         23rd         10th pclk after 8th clk
+ratio3        3 to 6             8th          18th
+ratio5        5 to 6             8th          16th
+============  =================  ===========  ===========  =========================
+
+No task loads before the sixth ``pclk`` edge, and a cover task reaches the
+first load, a stale first load and the bounds. The four-state failure of the
+resets runs is therefore pessimism of an unknown held in the handshake loop of
+the request and its launch register, not a fault of the design.
 
 The same proof finds one miss (task first_snapshot, ``make
-proof-first-snapshot``, failing at step 158): from the idle state after both
-resets, a snapshot that the core took before ``presetn`` fell, and that was in
-flight when it fell, is still the first that STATUS shows after the release.
-Only snapshots loaded from the twelfth ``pclk`` edge after the release are
-fresh. The miss stands in ``signoff/pending`` as ``proof-first-snapshot``.
-It is fixed in release 1.3 by ECO 3 (section 13), and the miss stands for
-releases 1.0 to 1.2. In 1.3 the first load after an APB reset comes later than
-the figures above, which hold for 1.0 to 1.2, and follows the bound of section
-13.3 instead.
+proof-first-snapshot``): from the idle state after both resets, a snapshot
+that the core took before ``presetn`` fell, and that was in flight when it
+fell, is still the first that STATUS shows after the release, at the sixth
+``pclk`` edge after it in the shortest trace. The length of the counterexample
+that PDR returns varies from run to run. The miss stands in ``signoff/pending``
+for releases 1.0, 1.1 and 1.2 alone, each under its own level. It is fixed in
+release 1.3 by ECO 3 (section 13). In 1.3 the first load after an APB reset
+comes later than the figures above and follows the bound of section 13.3.
 
 13 ECO 3
 ========
@@ -1209,11 +1221,12 @@ Release 1.2 misses one rule of the interface. After an APB reset alone, with
 the core running, STATUS is to read 0 until the next snapshot arrives. The
 proof of section 12.7 found that a snapshot that the core took before
 ``presetn`` fell, and whose request was in flight when it fell, can still be
-the first that STATUS loads after the release (task first_snapshot, failing at
-step 158 from the idle state after both resets). The ``pclk`` side clears its
-synchronizer and acknowledge, but the core's request stays up, so the ``pclk``
-side takes it once it leaves reset. In 1.2 only snapshots loaded from the
-twelfth ``pclk`` edge after the release are fresh. Software that times a commit
+the first that STATUS loads after the release (task first_snapshot, from the
+idle state after both resets). The ``pclk`` side clears its synchronizer and
+acknowledge, but the core's request stays up, so the ``pclk`` side takes it
+once it leaves reset. In 1.2 only snapshots loaded from the 16th to the 23rd
+``pclk`` edge after the release, depending on the clocks, are sure to be
+fresh. Software that times a commit
 by STARTED right after an APB reset can read a frame count from before the
 reset and aim the commit at the wrong frame.
 
@@ -1285,23 +1298,25 @@ request seen in ``pclk``, snapshot loaded          3rd pclk edge   4th pclk edge
                                                    after request   after request
 =================================================  ==============  ==============
 
-The request therefore rises by the 21st ``clk`` edge after the later release.
-The ``pclk`` side samples it from its fifth edge after a ``presetn`` release at
-the latest, and loads the snapshot at its third edge after the first that
-samples the request high, or its fourth with an extra edge. STATUS therefore
-shows a snapshot that the core took after the later release by the later of
-the fourth ``pclk`` edge after the 21st ``clk`` edge and the seventh ``pclk``
-edge after the release.
+The request therefore rises by the 20th ``clk`` edge after a ``presetn``
+release and by the 21st after a ``rst_n`` release. The ``pclk`` side leaves
+reset by its fourth edge after ``presetn`` rises and samples the request from
+the next edge on. It loads the snapshot at the second edge after the first
+edge that samples the request high, which is the third ``pclk`` edge after the
+request rises, or the fourth with an extra edge. STATUS therefore shows a
+snapshot that the core took after the later release by the later of the
+fourth ``pclk`` edge after the 21st ``clk`` edge and the eighth ``pclk`` edge
+after the release. The second term governs where the request rises before the
+``pclk`` side has left reset, which can happen at the operating clocks.
 
 The specification covers clocks for which every ``pclk`` period holds from 1 to
-6 ``clk`` edges (the operating clocks give 5 or 6). In that range at most 18
-``clk`` edges fall before the third ``pclk`` edge, so the 21st falls after it,
-and the first term of the bound is never the earlier. The worst case over every ``pclk`` period holding from 1
-to 6 ``clk`` edges, each chosen afresh, is the 25th ``pclk`` edge after the
-later release, where every period holds one ``clk`` edge. At the operating
-clocks, 45 ``clk`` edges fall in 8 ``pclk`` periods, so periods of 5 and 6 edges
-alternate, the 21st ``clk`` edge comes by 18.7 ns and the snapshot by the 8th
-``pclk`` edge (40 ns).
+6 ``clk`` edges (the operating clocks give 5 or 6). The worst case over that
+range, with each period chosen afresh, is the 24th ``pclk`` edge after an APB
+reset alone and the 25th after both resets, where every period holds one
+``clk`` edge. At the operating clocks, 45 ``clk`` edges fall in 8 ``pclk``
+periods, so periods of 5 and 6 edges alternate, the 21st ``clk`` edge comes by
+18.7 ns and the snapshot by the 8th ``pclk`` edge (40 ns). The proof of section
+13.7 shows each of these figures and shows that one edge less fails.
 
 The bound holds after an APB reset alone, after both resets in either order,
 and at power-up with ``rst_n`` released first as section 8.3 allows. After both

@@ -95,6 +95,8 @@ set reset_turn    [new_cell $inverter eco3_apb_reset_inverter]
 [$reset_turn findITerm Y] connect $apb_reset_net
 
 set new_cells [list $reset_turn]
+set d_nets    {}
+set held_nets {}
 set removed_fill 0
 foreach {name gate_name} $registers {
     set register [find_inst $name]
@@ -108,6 +110,8 @@ foreach {name gate_name} $registers {
         [$gate findITerm B] connect $released_net
     }
     set held_net [new_net ${gate_name}_d]
+    lappend d_nets $d_net
+    lappend held_nets $held_net
     $d_pin disconnect
     [$gate findITerm A] connect $d_net
     [$gate findITerm Y] connect $held_net
@@ -125,6 +129,14 @@ incr removed_fill [place_in_fill $reset_turn $x $y]
 
 global_connect
 check_supply_pins
+
+# Every net that the change touches is routed at three times the minimum spacing, so that its new wires add little
+# coupling to the 1.2 wires beside them. At the minimum spacing the rerouted D nets ran on the tracks next to the clock
+# leaf of the status registers, whose load grew by 0.027 fF, and a hold path of that leaf at FF lost 0.013 ps.
+create_ndr -name eco3_spacing -spacing *3
+set touched [concat [list $released_net $apb_reset_net] $d_nets $held_nets]
+foreach net $touched { assign_ndr -ndr eco3_spacing -net [$net getName] }
+puts "eco: [llength $touched] nets routed at three times the minimum spacing"
 
 # ------------------------------------------------------------------------------
 # Incremental route
