@@ -543,6 +543,57 @@ test-bench-checks: $(ECO_READY)
 .PHONY: test-bench-checks
 
 # ------------------------------------------------------------------------------
+# ECO 3 testbench on release 1.2
+# ------------------------------------------------------------------------------
+
+# The resets runs of ECO 3's testbench, on 1.2's RTL (the ECO's RTL patch left out) and on 1.3's. On 1.2 the first
+# STATUS snapshot after presetn alone can be one that the core took before the release, so both runs must fail
+# there with the message below, and pass on 1.3. They are built and run as sign-off runs the bench, in Verilator
+# from random starts, because the four-state simulator fails the resets runs from their unknown start.
+ECO3_BENCH_DIR   := $(BUILD_ROOT)/tnr_eco3/cases/bench_on_1_2
+ECO3_BENCH_RTL   := $(patsubst build/tnr_eco3/src/%,%,$(shell python3 -c 'import json; print(" ".join(json.load(open("eco/tnr_eco3.json"))["files"]))'))
+ECO3_PATCHES     := $(foreach level,$(ECO_CHAIN_tnr_eco3),$(sort $(wildcard eco/$(level).*.patch)))
+ECO3_BENCH_SEEDS := 1:11 2:12
+ECO3_BENCH_FAULT := after the release shows (STARTED|FRAMES) [0-9]+, which the core left at [0-9.]+ ns, before the release
+ECO3_VERILATOR   := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+                    -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
+                    --output-groups $(THREADS) -j $(THREADS)
+
+test-eco3-bench:
+	@rm -rf $(ECO3_BENCH_DIR); mkdir -p $(ECO3_BENCH_DIR)
+	@start=$$SECONDS; dir=$(ECO3_BENCH_DIR); \
+	for release in 1.2 1.3; do \
+	    src=$$dir/$$release/src; mkdir -p $$src; cp -r rtl tb $$src/; \
+	    for patch in $(ECO3_PATCHES); do \
+	        [ $$release = 1.2 ] && [ $$patch = eco/tnr_eco3.rtl.patch ] && continue; \
+	        patch -p1 -d $$src --forward --quiet --no-backup-if-mismatch < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	    done; \
+	    $(ECO3_VERILATOR) --Mdir $$dir/$$release/obj --top-module tnr_tb -o bench -I$$src/tb \
+	        $(wildcard $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_*.v) $(addprefix $$src/,$(ECO3_BENCH_RTL)) $$src/tb/tnr_tb.sv \
+	        > $$dir/$$release/build.log 2>&1 \
+	        || { tail -5 $$dir/$$release/build.log; echo "test-eco3-bench: no bench for $$release"; exit 1; }; \
+	    for entry in $(ECO3_BENCH_SEEDS); do \
+	        IFS=: read seed sim_seed <<< "$$entry"; log=$$dir/$$release/resets_$$seed.log; \
+	        $$dir/$$release/obj/bench +verilator+seed+$$sim_seed +test=resets +seed=$$seed +verilator+rand+reset+2 \
+	            +period_ns=$(CLK_PERIOD) > $$log 2>&1; \
+	        result=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
+	        if [ $$release = 1.3 ]; then \
+	            [ "$$result" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' $$log \
+	                || { grep -m 1 '^BENCH FAIL' $$log || tail -5 $$log; echo "resets seed $$seed: fails on 1.3, log in $$log"; exit 1; }; \
+	            echo "resets seed $$seed: passes on 1.3"; \
+	        else \
+	            [ "$$result" != "BENCH PASS" ] || { echo "resets seed $$seed: passes on 1.2, log in $$log"; exit 1; }; \
+	            grep -q -E "$(ECO3_BENCH_FAULT)" $$log \
+	                || { grep -m 1 '^BENCH FAIL' $$log || tail -5 $$log; echo "resets seed $$seed: fails otherwise on 1.2, log in $$log"; exit 1; }; \
+	            echo "resets seed $$seed: fails on 1.2 as expected ($$(grep -m 1 -E "$(ECO3_BENCH_FAULT)" $$log))"; \
+	        fi; \
+	    done; \
+	done; \
+	echo "test-eco3-bench: passed in $$((SECONDS - start)) s, logs in $$dir"
+
+.PHONY: test-eco3-bench
+
+# ------------------------------------------------------------------------------
 # Formal
 # ------------------------------------------------------------------------------
 
