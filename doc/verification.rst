@@ -1100,8 +1100,113 @@ testbench failed the dropped-acknowledge copy (``BUSY clears after pclk edge
 1154, but an acknowledge that follows the request alone clears it after pclk
 edge 1156``), and the proof failed each of its three bad inputs.
 
-9 Not covered
-=============
+9 ECO 3
+=======
+
+Release 1.3 is release 1.2 with ECO 3, which holds the status crossing's
+``clk`` side clear while the core's synchronizer of ``presetn`` reads the APB
+side in reset (specification, section 13). The level's bench patch applies
+after ECO 1's and ECO 2's, and its RTL patch after ECO 1's. Sign-off allows 12
+bench runs, so the new checks run inside the existing ones.
+
+9.1 Tests
+---------
+
+The additions are given in the table below.
+
+=====================  ========================================================  ==========================  ===========
+Test                   Stimulus and checks                                       Run                         Source
+=====================  ========================================================  ==========================  ===========
+APB resets in traffic  82 trials a run, 53 at the operating clocks and 29 at     resets, both seeds          spec 13.3,
+                       equal clocks at eight phases. Each trial adds a frame                                 13.4
+                       and lets ``presetn`` fall a set number of ``clk`` edges
+                       before its last word, so that FRAMES and STARTED change
+                       while it is low. An earlier APB reset, released 12 to
+                       64 ``clk`` edges before each fall, places the fall at a
+                       different cycle of the status handshake in each trial.
+                       Seed 1 holds ``presetn`` low for its minimum, seed 2
+                       for 5 to 16 ``pclk`` cycles. Every STATUS read after the
+                       release must show 0, or values that the core held at or
+                       after the release, judged against a timed history of
+                       the core's status. A read at the bound's ``pclk`` edge
+                       must show a fresh snapshot, and no read before the third
+                       ``pclk`` edge after the 19th ``clk`` edge may show one.
+Power-up bound         every power-up of the reset sweep (``rst_n`` first with   resets, both seeds          spec 13.3
+                       ``pclk`` late, ``presetn`` first, both together, at
+                       every stop and phase, 104 a run) and the power-up at
+                       the start of the run check the first snapshot against
+                       the bound from the later release; it must show IDLE
+                       alone
+Hold in the unit       ``tnr_status_sync_tb`` drives the new input through a     unit testbench, 64 cases    spec 13.2
+                       model of the synchronizer, and drops the pin at every
+                       ``clk`` edge 0 to 47 after a take (0 to 15 at equal
+                       clocks), at the minimum length and longer. Each case
+                       must show exactly the snapshot loaded at the 18th
+                       ``clk`` edge after the release
+=====================  ========================================================  ==========================  ===========
+
+The bench's earlier quiet window after ``presetn`` is widened where the bound
+of section 13.3 is longer than the lag bound, since the lag check would
+otherwise flag reads of 0 at equal clocks. The largest frame count of the
+bench goes from 64 to 128 to hold the added frames.
+
+``make test-eco3-bench`` builds the top-level testbench with 1.2's RTL and
+with 1.3's and runs both resets runs on each. On 1.2 both fail on a STATUS read
+that shows a value from before the release, as below, and on 1.3 both pass.
+
+::
+
+    ERROR 101000.326 ns cycle 113611: presetn for 4 pclk cycles at clk 0.889 ns,
+    12 clk edges after the release of the one before: STATUS 0x00020301 read at
+    pclk edge 7 after the release shows STARTED 3, which the core left at
+    100937.514 ns, before the release at 100956.412 ns
+
+9.2 Proof
+---------
+
+The status proof (``make LEVEL=tnr_eco3 proof-status``) runs on 1.3's RTL with
+every ``pclk`` period holding 1 to 6 ``clk`` edges, chosen afresh, or the exact
+operating ratio at any phase, and with each synchronizer allowed one extra
+edge (specification, sections 12.7 and 13.3). From any start state of both
+sides, and with ``rst_n`` pulsed too in either order, the first snapshot that
+STATUS loads after the release is fresh, STATUS reads 0 until then after an
+APB reset, and the load comes by the bound. Covers reach each figure of the
+bound, and the same proof with any figure one edge shorter fails. On 1.0 to
+1.2 the first-snapshot task fails, and that miss is listed for those levels
+alone. ``make test-proof`` sees the proof fail on five bad inputs, among them a
+copy of 1.3's unit whose request is not held clear by the synchronizer.
+
+9.3 Mutants
+-----------
+
+Sign-off's mutant check on 1.3 caught 29 of 30 mutants (control 20 of 20), the
+search's row-ready survivor of section 6.3 being the one left. No mutant of
+the draw fell on the new hold, so six were made by hand and both resets runs
+were run on each, with the results in the table below.
+
+===================================================  ===========================================
+Mutant                                               Result
+===================================================  ===========================================
+request not held (``restart_hs = rst_hs``)           caught, stale STARTED
+``restart_hs`` with AND in place of OR               caught, stale STARTED
+``restart`` on the inverted synchronizer output      caught, STATUS never shows a snapshot
+hold-off and launch not held (``restart = rst``)     caught at equal clocks only, by the check
+                                                     that no fresh read comes too early
+hold-off alone not held                              caught at equal clocks only, by the same
+                                                     check
+launch register alone not held                       survives
+===================================================  ===========================================
+
+The survivor is taken to be equivalent, by argument and not by proof. While
+the synchronizer reads low, the hold-off counter is held, so the load term and
+with it the launch register fall within one cycle, and the request register,
+which is held clear, ignores a launch in that cycle. The two hold-off mutants
+are not caught at the operating clocks, where the ``pclk`` side leaves reset
+late enough that even an early snapshot is shown no sooner than the check
+allows.
+
+10 Not covered
+==============
 
 The scan ports are held idle (``scan_en`` low) and ``scan_out`` is not checked.
 ``out_data`` and ``prdata`` are not checked outside valid and ready cycles,
@@ -1140,3 +1245,10 @@ through the take window (section 7.5). The commit testbench plays its
 four-state simulator from their unknown start (section 7.3); the proof of
 section 8.2 shows that this is the simulator's pessimism, and the runs stay in
 as a listed miss of that simulator.
+
+For ECO 3, STATUS reads take three ``pclk`` edges each, so between the release
+and the bound only every third edge is sampled, and the earlier reset's own
+bound edge was read in 21 of 82 trials. No run pulses ``presetn`` below its
+minimum during a status handshake, whose effects the specification leaves
+open (section 13.4). The new checks ran in Verilator, as sign-off runs the
+bench, and not in the four-state simulator.
