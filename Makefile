@@ -734,6 +734,17 @@ signoff-level: signoff-inputs
 
 .PHONY: signoff signoff-inputs signoff-level
 
+# The verdict rule on two bad inputs: a listed check that passes, and an unlisted check that fails
+test-pending:
+	@if out=$$(bash scripts/pending.sh tnr_eco2.check-leakage 0); then \
+	    echo "pending_listed_pass: passed as '$$out'"; exit 1; fi; \
+	echo "pending_listed_pass: fails as expected ($$out)"
+	@if out=$$(bash scripts/pending.sh tnr.check-nothing 1); then \
+	    echo "pending_unlisted_fail: passed as '$$out'"; exit 1; fi; \
+	echo "pending_unlisted_fail: fails as expected ($$out)"
+
+.PHONY: test-pending
+
 # ------------------------------------------------------------------------------
 # Each check seen to fail on a bad input
 # ------------------------------------------------------------------------------

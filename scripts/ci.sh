@@ -50,14 +50,11 @@ part equiv           check   tnr.equiv            "$MAKE" --no-print-directory e
 part early           signoff -                    "$SIGNOFF" run -j "$THREADS" signoff/tnr.toml --early "$PLACED_DEF" --out build/signoff/early
 part check-floorplan check   tnr.check-floorplan  "$MAKE" --no-print-directory check-floorplan
 
-# ECO 1: the patched RTL's bench, and its synthesized netlist against the constraints
+# ECO 1 and ECO 2: each level's synthesized netlist against the constraints. Their RTL and benches are locked, and
+# make signoff runs their benches in each level's full sign-off.
 part eco1-synth      build   tnr_eco1.synth       "$MAKE" --no-print-directory LEVEL=tnr_eco1 synth
-part eco1-function   signoff -                    "$SIGNOFF" run -j "$THREADS" signoff/tnr_eco1.toml --only lock,design,bench --out build/signoff/ci_eco1
 part eco1-early      signoff -                    "$SIGNOFF" run -j "$THREADS" signoff/tnr_eco1.toml --early build/tnr_eco1/synth.v --out build/signoff/early_eco1
-
-# ECO 2: 1.1's RTL with the level's bench patch, and its synthesized netlist against the constraints
 part eco2-synth      build   tnr_eco2.synth       "$MAKE" --no-print-directory LEVEL=tnr_eco2 synth
-part eco2-function   signoff -                    "$SIGNOFF" run -j "$THREADS" signoff/tnr_eco2.toml --only lock,design,bench --out build/signoff/ci_eco2
 part eco2-early      signoff -                    "$SIGNOFF" run -j "$THREADS" signoff/tnr_eco2.toml --early build/tnr_eco2/synth.v --out build/signoff/early_eco2
 
 # ECO 3: the patched RTL's bench, its synthesized netlist against the constraints, and the status proof on it
