@@ -757,7 +757,8 @@ CHECK_CASES := flow_flipped_buffer:floorplan:check-floorplan:FLOORPLAN_DEF:FAIL.
                flow_slvt_heavy:detail_place:check-slvt:PLACED_DEF:FAIL.SLVT \
                flow_swapped_gate:detail_place:equiv:PLACED_DEF:Verdict:.NOT-EQUIVALENT
 
-# Case script, the stage it spoils the input of, and the failure expected of that stage
+# Case script, the stage it spoils the input of, and the failure expected of that stage. The ECO 1 stage's case
+# starts from the released final database.
 GUARD_CASES := flow_open_output:floorplan:endpoints:.65.timing.endpoints.are.unconstrained \
                flow_lost_register:floorplan:constraints:.2.warnings \
                flow_moved_macros:global_place:macros:.3.placement.faults \
@@ -772,7 +773,7 @@ test-checks: $(BUILD)/detail_place.odb $(BUILD)/final.odb
 	    GOOD_BUILD=$(BUILD) CASE_BUILD=$$case $(PNR_RUN) -log $$case/case.log tests/cases/$$name.tcl > /dev/null 2>&1 \
 	        || { echo "$$name: no bad input"; exit 1; }; \
 	    sdc=$(FLOW_SDC); [ -f $$case/constraints.sdc ] && sdc=$$case/constraints.sdc; \
-	    if BUILD=$$case FLOW_SDC=$$sdc $(PNR_RUN) -log $$case/$$stage.log flow/$$stage.tcl > /dev/null 2>&1; then \
+	    if BUILD=$$case FROZEN_BUILD=$(RELEASED_BUILD) FLOW_SDC=$$sdc $(PNR_RUN) -log $$case/$$stage.log flow/$$stage.tcl > /dev/null 2>&1; then \
 	        echo "$$name: $$stage passed a bad input"; exit 1; \
 	    fi; \
 	    grep -q -E "$$expected" $$case/$$stage.log || { echo "$$name: $$stage failed otherwise"; exit 1; }; \
