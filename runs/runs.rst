@@ -180,13 +180,31 @@ dash marks a figure that the run's stage does not give.
      - -
    * - r17
      - 5e62ea3
-     - release 1.2: tnr and tnr_eco1 signed off, tnr_eco2 fails the release bars on its listed power goal, clean checkout
+     - first release run of 1.2: tnr and tnr_eco1 signed off, tnr_eco2 fails the release bars on its listed power goal and on its missing record rows, clean checkout
      - +47.9
      - 0
      - +4.5
      - none
      - 0
      - 5,841 (30,509 cells synthesized, 34,339 placed)
+   * - r18
+     - aa83338
+     - release 1.2 again with the record rows of tnr_eco2: tnr and tnr_eco1 signed off, tnr_eco2 fails the release bars on its listed power goal alone, clean checkout
+     - +47.9
+     - 0
+     - +4.5
+     - none
+     - 0
+     - 5,841 (30,509 cells synthesized, 34,339 placed)
+   * - r19a-g
+     - 46b01e2 to a70dab8
+     - ECO 3 stage trials on the 1.2 final database: seven cells, no repair buffer; routing spacing of the changed nets against coupling onto a clock leaf
+     - +47.9
+     - 0
+     - +4.4 to +4.5
+     - none
+     - 0
+     - 5,842 (30,725 cells synthesized, 34,346 placed)
 
 2 Records
 =========
@@ -209,4 +227,6 @@ Each run that decided something has a record of its own:
 - ``r14_release_1_1.rst``
 - ``r15_eco2_analysis.rst``
 - ``r16_eco2_trials.rst``
-- ``r17_release_1_2.rst``
+- ``r17_release_1_2_first.rst``
+- ``r18_release_1_2.rst``
+- ``r19_eco3_trials.rst``

@@ -41,3 +41,17 @@ tnr_eco2,setup_slack_ns,0.047931
 tnr_eco2,synth_cells,30509
 tnr_eco2,timed_endpoints,35792
 tnr_eco2,wire_length_um,228183
+tnr_eco3,bench_block_cycles,64
+tnr_eco3,cell_area_um2,5841.64
+tnr_eco3,core_area_um2,20388.4
+tnr_eco3,die_area_um2,21666.1
+tnr_eco3,excepted_endpoints,412
+tnr_eco3,exceptions,12
+tnr_eco3,hold_slack_ns,0.004478
+tnr_eco3,max_delays_ns,0.889
+tnr_eco3,period_ns,0.889
+tnr_eco3,power_mw,83.0006
+tnr_eco3,setup_slack_ns,0.047931
+tnr_eco3,synth_cells,30725
+tnr_eco3,timed_endpoints,35792
+tnr_eco3,wire_length_um,228197
