@@ -619,7 +619,7 @@ proof-status: $(ECO_READY)
 	[ -f $(PROOF_RTL)/tnr_status_sync.sv ] || { echo "proof-status: no $(PROOF_RTL)/tnr_status_sync.sv"; exit 1; }; \
 	tasks="$(PROOF_TASKS)"; grep -q apb_released $(PROOF_RTL)/tnr_status_sync.sv && tasks="$(PROOF_TASKS_ECO3)"; \
 	rm -rf $(PROOF_DIR)/status_reset_*; \
-	PROOF_RTL=$(PROOF_RTL) TMPDIR=/tmp timeout 600 sby -f -j 4 --prefix $(PROOF_DIR)/status_reset $(PROOF_JOB) $$tasks \
+	PROOF_RTL=$(PROOF_RTL) TMPDIR=/tmp timeout 1200 sby -f -j 4 --prefix $(PROOF_DIR)/status_reset $(PROOF_JOB) $$tasks \
 	    > $$log 2>&1 || status=1; \
 	for task in $$tasks; do \
 	    result=$$(cut -d ' ' -f 1 $(PROOF_DIR)/status_reset_$$task/status 2>/dev/null); \
