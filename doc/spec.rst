@@ -1408,3 +1408,40 @@ leakage at SS   1.3995 mW   1.2's 1.3992 mW, as the project's leakage check read
                             it in run r18 on the 1.2 sign-off workload, plus
                             0.3 uW for up to 19 new cells, read by the same check
 ==============  ==========  ==========================================================
+
+13.7 Proof
+----------
+
+The status proof of section 12.7 runs on 1.3's RTL with the ``clk``
+synchronizer of ``presetn`` beside the unit, as ``tnr_cfg_sync`` holds it, and
+with the same clock and synchronizer model. Its tasks are given in the table
+below. Each proof task starts from any state of both sides, and ``rst_n`` is
+pulsed for at least its minimum length where the task says so, released before
+or after ``presetn``.
+
+===============  ==================================  ================================================
+Task             Clocks                              Shows
+===============  ==================================  ================================================
+first_snapshot   5 or 6 ``clk`` edges a period       from the idle state after both resets, the first
+                                                     snapshot loaded after an APB reset is fresh
+apb_reset        1 to 6 ``clk`` edges a period       APB reset alone: first load fresh, STATUS 0 until
+                                                     it, request by ``clk`` edge 20, load by the bound
+                                                     of section 13.3 and by ``pclk`` edge 24, never
+                                                     before ``pclk`` edge 6
+both_resets      1 to 6 ``clk`` edges a period       both resets in either order: the same, with the
+                                                     request by ``clk`` edge 21 and the load by
+                                                     ``pclk`` edge 25; the unit's ``a_request_idle``
+                                                     holds
+operating        45 ``clk`` edges in 8 periods, any  load fresh by ``pclk`` edge 8, never before 6
+                 phase
+four covers      one ``clk`` edge a period, the      each figure above is reached (cover_bound,
+                 operating ratio, and six edges a    cover_resets, cover_operating, cover_floor)
+                 period
+===============  ==================================  ================================================
+
+Each figure fails with one edge less. The proof leaves out ``pclk`` starting
+late, a second reset, pulses shorter than the minimum, more than six ``clk``
+edges in a period and the commit crossing, which only its synchronizer of
+``presetn`` stands for. A core reset alone after an APB reset keeps 1.2's
+outcome: its first load can be the snapshot of a request that the core dropped
+between the two releases, as section 8.4 allows.
