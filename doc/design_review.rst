@@ -484,7 +484,7 @@ it. The cases and their settlement are listed in the table below.
      - A ``presetn`` pulse that no ``pclk`` edge samples makes the core drop a request that the ``pclk`` side may still take, and reload while its acknowledge synchronizer reads high, which breaks the assertion ``a_request_idle`` (7 of 3,000 model pulses)
      - low
      - Outside the specification, and it cannot be closed without a register; 13.4 states both effects
-     - the specification's text; no bench run pulses ``presetn`` below its minimum during a status handshake
+     - the specification's text; the commit runs' ``presetn`` pulses that no ``pclk`` edge samples pass on 1.3, but they are aimed at the commit, not at the status handshake, and never met this case
    * - M7
      - The commit gate's net gains the new loads and their wire, while 13.2 said it kept its 1.2 wire
      - low

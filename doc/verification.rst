@@ -1248,7 +1248,8 @@ as a listed miss of that simulator.
 
 For ECO 3, STATUS reads take three ``pclk`` edges each, so between the release
 and the bound only every third edge is sampled, and the earlier reset's own
-bound edge was read in 21 of 82 trials. No run pulses ``presetn`` below its
-minimum during a status handshake, whose effects the specification leaves
-open (section 13.4). The new checks ran in Verilator, as sign-off runs the
+bound edge was read in 21 of 82 trials. The commit runs' ``presetn`` pulses
+that no ``pclk`` edge samples pass on 1.3, but they are aimed at the commit and
+not at the status handshake, whose short-pulse effects the specification
+leaves open (section 13.4). The new checks ran in Verilator, as sign-off runs the
 bench, and not in the four-state simulator.
