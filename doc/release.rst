@@ -2,6 +2,19 @@
 Astilbe-TNR Release Notes
 ==========================================
 
+Release 1.3 is release 1.2 with ECO 3, a functional ECO on the routed 1.2
+database, at commit 6ae644b (Astilbe-TNR Specification, section 13). After an
+APB reset alone, the first snapshot that STATUS shows is now one that the core
+took after the release, where 1.2 could show one from before the reset. Run
+r20 built all four releases from a clean clone of that commit, with the locked
+limits beside it and an empty build folder: 1.0, 1.1 and 1.2 byte for byte,
+then ECO 3 on 1.2's final database. ``make signoff SIGNOFF_ARGS=--release``
+gave ``SIGNOFF PASS`` at ``tnr``, ``tnr_eco1`` and ``tnr_eco3``, and at
+``tnr_eco2`` the verdict of release 1.2, ``SIGNOFF FAIL`` on its listed power
+goal. Release 1.3 is signed off at the release bars, and every project check
+passes on its layout. Its hold slack at FF is 0.001 ps below 1.2's, the one
+figure of 1.2 that it does not hold (section 3).
+
 Release 1.2 is release 1.1 with ECO 2, a power recovery on the routed 1.1
 database, at commit aa83338 (Astilbe-TNR Specification, section 12). Run r18
 built all three releases from a clean clone of that commit, with the locked
@@ -19,7 +32,125 @@ Release 1.1 is release 1.0 with ECO 1, at commit 8e36beb, signed off at both
 its levels by run r14 and again by r17 and r18. Release 1.0 is at commit 464b381
 (run r12).
 
-1 Changes in release 1.2
+1 Changes in release 1.3
+========================
+
+The change from 1.2 is given in the table below. Nothing else differs.
+
+=====================  ======================================================================
+Item                   Change
+=====================  ======================================================================
+Function               while the core's synchronizer of ``presetn`` reads the APB side in
+                       reset, the status crossing's request and launch register are held
+                       clear and its hold-off at 15, so the first snapshot shown after an
+                       APB reset was taken after the release. STATUS reads 0 from the
+                       fourth ``pclk`` edge of the reset until that snapshot, which arrives
+                       by the later of the fourth ``pclk`` edge after the 21st ``clk`` edge
+                       and the eighth ``pclk`` edge after the later release: 8 edges (40 ns)
+                       at the operating clocks, 25 at worst with 1 to 6 ``clk`` edges a
+                       ``pclk`` period. A core reset alone keeps its outcome, and the
+                       commit rule is unchanged (``eco/tnr_eco3.rtl.patch``)
+Layout                 seven cells added in fill sites beside the status registers: an
+                       inverter, four OR2x2 and two AND2x2, one gate in front of the D pin
+                       of each of the six registers. No cell is removed, moved or resized,
+                       no register is added, and the clock tree is 1.2's. The 14 changed
+                       nets are routed at three times the minimum spacing, and the router
+                       moved five neighbours, 19 nets in all. Cell area 5,841.1 to
+                       5,841.6 um2
+Timing                 worst slack as in 1.2 at every corner and mode, but hold at FF,
+                       4.478 ps against 4.479 ps. The commit gate's setup slack falls from
+                       421.3 to 387.5 ps at SS, its hold slack stays at 148.8 ps (SS) and
+                       61.7 ps (FF)
+Power                  53.00 mW at TT on the workload, the SRAMs counted once (sign-off's
+                       ``power_mw`` 83.0005 to 83.0006 mW); leakage at SS 1.3992 to
+                       1.3993 mW
+Timing models          arcs of ``scan_in[7]``, ``scan_in[11]``, ``presetn``, ``psel`` and
+                       ``penable`` and the ``pclk`` minimum period move by at most 0.11 ps;
+                       the port timing table is unchanged at 0.1 ps (integration notes,
+                       section 5.2)
+Testbench              ECO 3's bench patch: APB resets in traffic at every phase of the
+                       status handshake, at the operating and equal clocks, every STATUS
+                       read judged against the core's history, and the first-snapshot
+                       bound in every power-up (``eco/tnr_eco3.tb.patch``, verification
+                       plan 9)
+=====================  ======================================================================
+
+Software that times a commit by STARTED after an APB reset can read STATUS
+from the release on: it reads 0 until the first fresh snapshot, and every
+nonzero value is one that the core held after the release (Astilbe-TNR
+Interface, section 4). ``make LEVEL=tnr_eco3 handoff`` builds the 1.3 hand-off
+set into ``build/tnr_eco3/handoff/``, with the same files as 1.0's (section
+10.1). 1.0, 1.1 and 1.2 stay buildable, each byte for byte as released.
+
+2 Checks run on release 1.3
+===========================
+
+The release run r20 ran the checks given in the table below on the 1.3
+layout, besides repeating every check of 1.0, 1.1 and 1.2 on theirs.
+
+=====================================  ==========================================================
+Check                                  Result in r20 on release 1.3
+=====================================  ==========================================================
+Sign-off, release bars                 ``SIGNOFF PASS tnr_eco3``: 30 checks passed
+Frozen figures                         7 cells added, 0 removed, moved or resized, 19 nets
+                                       rerouted (targets at most 19, 0, 0, 0 and 50)
+Goals                                  ``power_mw`` 83.0006 within 83.01 mW
+Equivalence in the ECO stage           the final netlist equal to the patched RTL
+Leakage at SS                          1.3993 mW within 1.3995 mW
+Floorplan and scan structure           pass; ``clk`` chains of 547 and 548 flops, as in 1.2
+Fanout, stage balance, SLVT            pass; stages 107 ps from the slowest (s11, 718.7 ps),
+                                       9 SLVT cells
+Clock at SS, FF and TT                 pass, the figures of 1.2
+Scan shift simulation                  pass, 16 of 16 chains
+Four-state simulation                  pass, RTL and netlist
+IR feed points                         pass
+Hand-off read-back                     pass, 9 sessions
+Mutants and coverage                   29 of 30 and 20 of 20; 99.8% of lines, 99.7% of branches
+Status proof                           ``make LEVEL=tnr_eco3 proof-status`` passes its eight
+                                       tasks, the first-snapshot task among them; on 1.0 to 1.2
+                                       the first-snapshot task fails, a listed miss of each
+=====================================  ==========================================================
+
+Every ``make test-*`` self-test ran for 1.3 on the record run's layout, which
+r20 rebuilt byte for byte, and each check failed on its spoiled input as
+expected: ``test-checks`` (19 cases, the power sources and the clone pass
+among them), ``test-sim-checks``, ``test-handoff``, ``test-clock-check`` and
+``test-bench-checks`` at ``LEVEL=tnr_eco3``, ``test-leakage-check`` at
+``LEVEL=tnr_eco2``, ``test-proof`` (five cases), ``test-eco2-stage``,
+``test-eco3-stage``, ``test-eco3-bench`` and ``test-pending``. The ECO 1
+stage's case of ``test-checks`` had stopped on a missing database since the
+levels took their base by name in 1.2, and passes again (runs record r20).
+
+3 Release 1.3 checks not run and limitations
+============================================
+
+Every item of sections 6, 9 and 10.4 to 10.5 holds for 1.3 too, except where
+the list below settles it.
+
+- Hold slack at FF is 4.478 ps in both modes, 0.001 ps below 1.2's 4.479 ps,
+  against the target that every figure of 1.2 is held. The new D net of
+  ``quiet_q[2]`` runs beside the clock leaf of the status registers and adds
+  0.004 fF to it. Six ways of placing and routing the changed nets were tried,
+  and three times the minimum spacing came closest (runs record r19).
+- A ``presetn`` pulse shorter than its minimum that only the core side sees can
+  show one torn STATUS value and breaks the simulation assertion
+  ``a_request_idle``; the specification leaves such pulses open (section 13.4).
+  The commit runs' short pulses pass on 1.3, but they are aimed at the commit
+  and not at the status handshake.
+- The proof's synchronizer model lets a first stage keep its old value whenever
+  its input differs from it, which also covers an input that has been stable
+  since before a reset. The bound's eighth ``pclk`` edge rests on that model
+  and may be one edge pessimistic.
+- One hand-made mutant of the new logic, the launch register not held,
+  survives; it is taken to be equivalent by argument, not by proof
+  (verification plan 9.3). The hold-off mutants are caught at equal clocks
+  only.
+- ``make test-eco3-bench`` takes about 20 minutes, almost all of it two
+  Verilator builds, and runs outside CI.
+- CI runs the benches of 1.3 and 1.0 but no longer those of 1.1 and 1.2, whose
+  sources are locked; ``make signoff`` runs them.
+
+4 Changes in release 1.2
 ========================
 
 The change from 1.1 is given in the table below. Nothing else differs.
@@ -61,10 +192,10 @@ layout of runs r17 and r18.
    steps in yellow
 
 ``make LEVEL=tnr_eco2 handoff`` builds the 1.2 hand-off set into
-``build/tnr_eco2/handoff/``, with the same files as 1.0's (section 7.1). 1.0 and
+``build/tnr_eco2/handoff/``, with the same files as 1.0's (section 10.1). 1.0 and
 1.1 stay buildable, each byte for byte as released.
 
-2 Checks run on release 1.2
+5 Checks run on release 1.2
 ===========================
 
 The release run r18 ran the checks given in the table below on the 1.2
@@ -101,19 +232,18 @@ check failed on its spoiled input as expected. ``make ci`` passed 13 of 13
 parts on commit aa83338 in 17 minutes 55 seconds, from another fresh clone
 with an empty HOME while r18 loaded the machine.
 
-3 Release 1.2 checks not run and limitations
+6 Release 1.2 checks not run and limitations
 ============================================
 
-Every item of sections 6 and 7.4 to 7.5 holds for 1.2 too, except where the
+Every item of sections 9 and 10.4 to 10.5 holds for 1.2 too, except where the
 list below settles it.
 
 - Power goal and leakage bound missed, listed in ``signoff/pending``
   (specification, sections 12.3 and 12.6).
 - The first STATUS snapshot after an APB reset can predate the reset, a design
-  miss found by the proof and listed as ``proof-first-snapshot``; its fix is
-  planned for a later functional ECO (specification, section 12.7). Until then
-  software should wait twelve ``pclk`` cycles after releasing ``presetn``, or
-  take the second snapshot, before trusting STATUS.
+  miss found by the proof and listed as ``tnr_eco2.proof-first-snapshot``; it is
+  fixed in 1.3 (specification, sections 12.7 and 13). On 1.2, software should
+  take the second snapshot after releasing ``presetn`` before trusting STATUS.
 - The resets runs still fail in the four-state simulator from an unknown start;
   the proof shows this is the simulator's pessimism (verification plan 8.2).
 - Leakage rests on the SRAMs' typical model, which gives them the same
@@ -121,10 +251,10 @@ list below settles it.
 - One mutant survives sign-off's mutant check in 1.2, as in 1.1, within its
   bars. It reads a completing row in the search one cycle late, which changes
   no output, and the unit testbench of the search catches it on a modified
-  copy. The other survivor of section 7.5, a commit taken one ``clk`` cycle
+  copy. The other survivor of section 10.5, a commit taken one ``clk`` cycle
   late, is caught at the ports by ECO 1's take window (verification plan,
   sections 6.3 and 7.5).
-- The hand-made copy of section 6 that withdraws the acknowledge during a short
+- The hand-made copy of section 9 that withdraws the acknowledge during a short
   ``presetn`` pulse fails ECO 2's unit testbench check (``make
   test-bench-checks``, verification plan 8.1). The bench of 1.1 still passes
   it.
@@ -134,7 +264,7 @@ list below settles it.
   stage stops (``eco: 34 faults with no changed cell on their paths``). It was
   written and run after r18, at the commit that adds it.
 
-4 Changes in release 1.1
+7 Changes in release 1.1
 ========================
 
 The change from 1.0 is given in the table below. Nothing else differs.
@@ -156,15 +286,15 @@ Testbench              power-up, release order, short pulse and take window test
 =====================  ======================================================================
 
 ``make LEVEL=tnr_eco1 handoff`` builds the 1.1 hand-off set into
-``build/tnr_eco1/handoff/``, with the same files as 1.0's (section 7.1). 1.0
+``build/tnr_eco1/handoff/``, with the same files as 1.0's (section 10.1). 1.0
 stays buildable: ``make`` without ``LEVEL`` builds it, byte for byte as
 released, and the ECO stage starts from that database.
 
-5 Checks run on release 1.1
+8 Checks run on release 1.1
 ===========================
 
 The release run r14 ran the checks given in the table below on the 1.1
-layout, besides repeating every check of 1.0 (section 7.3).
+layout, besides repeating every check of 1.0 (section 10.3).
 
 =====================================  ==========================================================
 Check                                  Result in r14 on release 1.1
@@ -186,10 +316,10 @@ Hand-off read-back                     pass, 9 sessions
 Mutants and coverage                   29 of 30 and 20 of 20; 99.8% of lines, 99.7% of branches
 =====================================  ==========================================================
 
-6 Release 1.1 checks not run and limitations
+9 Release 1.1 checks not run and limitations
 ============================================
 
-Every item of sections 7.4 and 7.5 holds for 1.1 too. ``make test-checks``
+Every item of sections 10.4 and 10.5 holds for 1.1 too. ``make test-checks``
 ran after r14 and passed, the ECO stage's guard case among its cases, and the
 other spoiled-input checks were not run for 1.1. In addition:
 
@@ -205,8 +335,8 @@ other spoiled-input checks were not run for 1.1. In addition:
 - Sign-off counts no fill in the frozen figures, so the bound on removed cells
   (103) is looser than its basis in the specification.
 
-7 Release 1.0
-=============
+10 Release 1.0
+==============
 
 Release 1.0 is the block ``tnr`` at eight absolute-difference units a column,
 one block per 64 cycles, at commit 464b381. Run r12 built it from a clean
@@ -216,8 +346,8 @@ nothing open, every project check passing and the hand-off set built and read
 back. The RTL is that of the freeze at commit ebef99e, and the layout is the
 one signed off in runs r10 and r11, rebuilt byte for byte.
 
-7.1 Hand-off set
-----------------
+10.1 Hand-off set
+-----------------
 
 ``make handoff`` builds the set below into ``build/tnr/handoff/`` from the
 final layout, with ``files.txt`` listing each file's size and SHA-256 sum and
@@ -240,16 +370,16 @@ File               Contents
 ``files.txt``      sizes and SHA-256 sums
 =================  ==============================================================
 
-7.2 Tools
----------
+10.2 Tools
+----------
 
 The tools and their versions are listed in the tool notes (``tools/README.rst``,
 section 1). Sign-off is the installed ``signoff`` command, version 1.6d. The
 project's own checks run in OpenROAD 26Q2, KLayout 0.30.8 and the four-state
 simulator of the tool notes.
 
-7.3 Checks run
---------------
+10.3 Checks run
+---------------
 
 The release run r12 ran the checks given in the table below.
 
@@ -270,8 +400,8 @@ IR feed points                         pass, the committed points match the powe
 Hand-off read-back                     pass, 9 sessions
 =====================================  ==========================================================
 
-7.4 Checks not run
-------------------
+10.4 Checks not run
+-------------------
 
 The following were not run or not judged in r12.
 
@@ -292,8 +422,8 @@ The following were not run or not judged in r12.
   ``make test-clock-check`` (the project's checks on spoiled inputs) ran after
   the release run on the same RTL and layout, and passed.
 
-7.5 Known limitations
----------------------
+10.5 Known limitations
+----------------------
 
 - The SRAMs have only a typical timing view, derated by 10% at every corner, so
   setup (+47.3 ps) and hold (+4.9 ps) and every figure that rests on them are
@@ -310,8 +440,8 @@ The following were not run or not judged in r12.
   The unit testbenches catch both on modified copies, but the check cannot run
   them on its mutants (verification plan, section 6.3).
 
-8 Release history
-=================
+11 Release history
+==================
 
 The releases are given in the table below, each with its commit and the run
 that judged it at the release bars.
@@ -320,20 +450,24 @@ that judged it at the release bars.
 Release  Commit   Run  Change                                          Verdict at the release bars
 =======  =======  ===  ==============================================  ==========================================
 1.0      464b381  r12  the block ``tnr`` at eight units a column       ``SIGNOFF PASS``, nothing open
-                       (section 7)
+                       (section 10)
 1.1      8e36beb  r14  ECO 1: ``rst_n`` and ``presetn`` released in    ``SIGNOFF PASS`` at ``tnr`` and
                        any order at power-up, ``pclk`` may start       ``tnr_eco1``, again in r17 and r18
                        late, six cells added in fill sites
-                       (section 4)
+                       (section 7)
 1.2      aa83338  r18  ECO 2: a power recovery that changes the        ``SIGNOFF FAIL`` at ``tnr_eco2`` on its
                        masters of 3,009 logic cells in place           listed power goal, so not signed off
+                       (section 4)
+1.3      6ae644b  r20  ECO 3: the first STATUS snapshot after an APB   ``SIGNOFF PASS`` at ``tnr_eco3``
+                       reset is one that the core took after the
+                       release, seven gates added in fill sites
                        (section 1)
 =======  =======  ===  ==============================================  ==========================================
 
 The findings of each ECO's review are given in the Astilbe-TNR Design Review,
-sections 6 and 7. Each release stays buildable byte for byte. ``make`` without
-``LEVEL`` builds 1.0, ``LEVEL=tnr_eco1`` builds 1.1 and ``LEVEL=tnr_eco2``
-builds 1.2. The 1.0 RTL, bench and design file are locked, and each ECO
+sections 6 to 8. Each release stays buildable byte for byte. ``make`` without
+``LEVEL`` builds 1.0, ``LEVEL=tnr_eco1`` builds 1.1, ``LEVEL=tnr_eco2`` builds
+1.2 and ``LEVEL=tnr_eco3`` builds 1.3. The 1.0 RTL, bench and design file are locked, and each ECO
 changes them only through its patches in ``eco/``, which make applies to a
 copy in ``build/LEVEL/src/``. Run r17, the first release run of 1.2 at commit
 5e62ea3, rebuilt 1.0 and 1.1 byte for byte and judged the three levels, but

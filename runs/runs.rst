@@ -205,6 +205,24 @@ dash marks a figure that the run's stage does not give.
      - none
      - 0
      - 5,842 (30,725 cells synthesized, 34,346 placed)
+   * - r19h
+     - e85603c
+     - record run of tnr_eco3 on the final ECO 3 layout: SIGNOFF PASS, every project check passing
+     - +47.9
+     - 0
+     - +4.5
+     - none
+     - 0
+     - 5,842 (30,725 cells synthesized, 34,346 placed)
+   * - r20
+     - 6ae644b
+     - release 1.3: tnr, tnr_eco1 and tnr_eco3 signed off, tnr_eco2 fails the release bars on its listed power goal as in r18, clean checkout
+     - +47.9
+     - 0
+     - +4.5
+     - none
+     - 0
+     - 5,842 (30,725 cells synthesized, 34,346 placed)
 
 2 Records
 =========
@@ -229,4 +247,5 @@ Each run that decided something has a record of its own:
 - ``r16_eco2_trials.rst``
 - ``r17_release_1_2_first.rst``
 - ``r18_release_1_2.rst``
-- ``r19_eco3_trials.rst``
+- ``r19_eco3_trials.rst`` (with the record run r19h in ``r20_release_1_3.rst``)
+- ``r20_release_1_3.rst``
