@@ -1368,9 +1368,12 @@ effects.
 
 The ECO is judged against the 1.2 final database. Ports, pin shapes, pin order,
 outline, placement and the clock tree are kept, with no exception, since no
-register is added. The logic is kept but for the new cells, the six D nets of
-the change, and the synchronizer's output net with the configuration unit's
-new output, each excepted by name with its reason. If a register had proved
+register is added. The logic is kept but for the next-state logic of the six
+registers of the change, which sign-off's logic item names by register and
+which the sign-off configuration excepts by name with its reason. That item
+compares next-state logic, so the synchronizer's output net, which gains loads,
+and the configuration unit's new output show no change there, and they are not
+listed, since an exception that matches no change fails. If a register had proved
 needed, it would have been a scan flop on the nearest ``clk`` chain of 547
 flops, clocked from the nearest leaf buffer, with its leaf net an excepted
 clock-tree change and insertion, skew and the port registers measured against
