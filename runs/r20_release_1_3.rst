@@ -153,3 +153,7 @@ loaded the machine, passed 15 of 15 parts in 16 minutes 48 seconds:
 The benches of 1.1 and 1.2 left CI in this commit, to keep it near 20
 minutes with ECO 3's bench and proof added; the proof took 107 s here and
 up to 411 s in an earlier run on a more loaded machine.
+
+After the release documents were committed, CI on a fresh clone of 05440e8,
+with the machine otherwise idle, passed 15 of 15 parts in 19 minutes 52
+seconds (eco3-proof 114 s).
