@@ -368,7 +368,7 @@ settlement are listed in the table below.
      - No endpoint below 1.1's sign-off worst plus 5.2 ps at that corner and mode, and an endpoint already below keeps its 1.1 slack (12.4)
      - sign-off's slack check of tnr_eco2 at each corner and mode, against the release record's table
    * - K3
-     - Sign-off measures power at TT only, where leakage is under 0.1% of 83.1 mW, so the leakage aim had no check
+     - Sign-off measures power at TT only, where leakage is under 0.1% of its ``power_mw`` of 83.1 mW, so the leakage aim had no check
      - medium
      - A project script reads leakage at SS on the final netlist and parasitics with the workload's activity and fails above 1.395 mW (12.5)
      - make check-leakage in make signoff; make test-leakage-check fails it on 1.1's layout (1.4136 mW)

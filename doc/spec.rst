@@ -746,18 +746,26 @@ APB                 north  M5, M7       55% to 90% of the width
 The grid has M1 and M2 rails on every row, M5 and M6 straps at 5.4 um and M7
 straps of 0.544 um at 10.8 um, which are the block's power pins. Over the
 macros the M5 and M6 straps are denser (2.16 and 2.7 um), because the history
-bank cluster draws about 6.9 W/mm2, well above the block's average (about 3.8
-W/mm2 at the 83.1 mW of run r10 over the die). M8
-and M9 are left to the top. Signals route on M2 to M7 and clocks on M4 to M7.
+bank cluster draws about 6.9 W/mm2 by the plan's estimate, against about 2.5
+W/mm2 for the block as a whole (53.1 mW over the die in run r10). M8 and M9
+are left to the top. Signals route on M2 to M7 and clocks on M4 to M7.
 
 The grid was checked again at eight units, where the update runs in every
-cycle. The block draws 83.1 mW at TT on the workload (80.0 mW at four units),
-of which 61.7 mW is the SRAMs' budget, so the logic's share grew by about 3 mW
-and the macro clusters still set the grid. With the feed points that the top's
-M8 straps give on the new outline (``scripts/power_sources.py``, integration
-notes section 1.2), the static drop is 1.48% on VDD and 1.53% on VSS (run r10),
-within the block's share of 2.0% of the 3% limit (integration notes section
-1.3), so the pitches stand.
+cycle. With the SRAMs counted once, the block draws 53.1 mW at TT on the
+workload in run r10 (50.0 mW at four units), of which about 31.6 mW is the
+SRAMs' (section 12.2), an estimate on the kit's typical-only model. The
+logic's share grew by about 3 mW and the macro clusters still set the grid. With the feed points
+that the top's M8 straps give on the new outline (``scripts/power_sources.py``,
+integration notes section 1.2), the static drop is 1.48% on VDD and 1.53% on
+VSS (run r10), within the block's share of 2.0% of the 3% limit (integration
+notes section 1.3), so the pitches stand.
+
+The grid was checked and the drop drawn on sign-off's ``power_mw``, 83.1 mW in
+run r10 (80.0 mW at four units). That figure adds the 30 mW that the limits
+state for the ten SRAMs (5 mW for each 64x256 and 2.5 mW for each 128x64) to
+their Liberty power, so it counts the SRAMs twice, and the drop
+figures above are pessimistic. On ``power_mw`` the block's average would read
+3.8 W/mm2.
 
 10.5 Clock plan
 ---------------
@@ -937,7 +945,9 @@ own power step reads them. Sign-off's ``power_mw`` adds the 30 mW that the
 limits state for the ten SRAMs, which gives 83.07 mW. The SRAM figures rest on
 the kit's typical-only model and are estimates.
 
-Power at TT on the workload is given by group in the table below, in mW.
+Power at TT on the workload is given by group in the table below, in mW. The
+shares are of ``power_mw``, the sum that counts the SRAMs twice, since the goal
+of section 12.5 is set on it.
 
 ====================================  =====  ========  =========  =======  ======  =====
 Group                                 Cells  Internal  Switching  Leakage  Total   Share
@@ -955,8 +965,10 @@ total                                 34349                                83.06
 ====================================  =====  ========  =========  =======  ======  =====
 
 The SRAMs, the registers, the clock tree and the port drivers take 77.70 mW
-(93.5%), and an ECO on a frozen tree and placement cannot reach them. The
-combinational logic and the hold buffers take 5.37 mW (6.5%).
+(93.5% of ``power_mw``), and an ECO on a frozen tree and placement cannot reach
+them. The combinational logic and the hold buffers take 5.37 mW (6.5%). With
+the SRAMs counted once, the block draws 53.07 mW, of which the same groups take
+47.70 mW (89.9%) and the logic and hold buffers 10.1%.
 
 Leakage by corner is given in the table below, in uW. The SRAMs' typical model
 gives them the same leakage at every corner.
@@ -1035,7 +1047,8 @@ As estimated before the first ECO run, a threshold step lowers a cell's
 internal power at TT by about 3% and its leakage at SS by 3.5 to 7.7 times, and
 a drive step lowers internal power by about 35% (INVx2 to INVx1) and was taken
 to halve the input capacitance. The two kinds of change were estimated to save
-about 0.3 mW at TT, 0.4%, which is less than 2%, so the power goal was set at
+about 0.3 mW at TT, 0.4% of ``power_mw`` (0.6% of the block's 53.07 mW), which
+is less than 2%, so the power goal was set at
 what that estimate supported and the main aim is leakage at SS.
 
 The estimate counted 5,170 drive candidates where section 12.2 has 3,357, and
@@ -1043,7 +1056,7 @@ the input capacitance does not halve for the commonest steps (BUFx4 to BUFx3
 raises it from 0.54 to 0.63 fF, and XOR2x2 to XOR2x1 from 0.92 to 1.52 fF).
 Trying every candidate in the timer at once on the 1.1 database, with no slack
 rule, saves 0.157 mW at TT (0.108 mW by threshold, 0.049 mW by drive) and gives
-82.91 mW, above the goal (design review, section 7, K6). The goal of 82.90 mW is therefore out of reach of this change, and it is
+a ``power_mw`` of 82.91 mW, above the goal (design review, section 7, K6). The goal of 82.90 mW is therefore out of reach of this change, and it is
 listed as missed (section 12.6). Every candidate at once saves 27.3 uW of
 leakage at SS, so the leakage bound needs about 68% of that.
 
@@ -1152,8 +1165,8 @@ r16c   drive steps only where the wires are kept       first form: INVx2 cells p
 r16d   section 12.1 and 12.4, batches of 1,000         converged in two rounds; 2,851 cells
                                                        changed (LVT logic 4,708 to 2,233, 440
                                                        INVx2 to INVx1), equivalent to the 1.1 RTL;
-                                                       leakage at SS 1.3999 mW, power 83.00 mW
-                                                       at TT
+                                                       leakage at SS 1.3999 mW, ``power_mw``
+                                                       83.00 mW at TT
 r16e   as r16d, batches of 250                         3,009 cells changed; leakage at SS
                                                        1.39993 mW, the lowest of the three
 r16f   as r16e, each candidate weighed by its saving   leakage at SS 1.39994 mW
@@ -1437,6 +1450,10 @@ both_resets      1 to 6 ``clk`` edges a period       both resets in either order
                                                      holds
 operating        45 ``clk`` edges in 8 periods, any  load fresh by ``pclk`` edge 8, never before 6
                  phase
+low_snapshot     1 to 6 ``clk`` edges a period       both resets: no request follows a snapshot loaded
+                                                     while the synchronizer read ``presetn`` low
+                                                     (section 13.2)
+low_power_up     1 to 6 ``clk`` edges a period       the same, from power-up with both pins low
 four covers      one ``clk`` edge a period, the      each figure above is reached (cover_bound,
                  operating ratio, and six edges a    cover_resets, cover_operating, cover_floor)
                  period
