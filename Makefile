@@ -593,6 +593,38 @@ test-eco3-bench:
 
 .PHONY: test-eco3-bench
 
+# ECO 3's unit testbench of the status crossing must pass on 1.3's unit and fail on the copy whose launch register
+# is cleared by the core reset alone, where a snapshot loaded while the synchronizer of presetn reads low is shown.
+STATUS_BENCH_DIR   := $(BUILD_ROOT)/tnr_eco3/cases/status_bench
+STATUS_BENCH_FAULT := snapshot loaded at clk edge [0-9]+, where the synchronizer read presetn low
+
+test-status-bench:
+	@$(MAKE) --no-print-directory LEVEL=tnr_eco3 BUILD=$(BUILD_ROOT)/tnr_eco3 eco-src
+	@rm -rf $(STATUS_BENCH_DIR); mkdir -p $(STATUS_BENCH_DIR)
+	@set -o pipefail; start=$$SECONDS; dir=$(STATUS_BENCH_DIR); src=$(BUILD_ROOT)/tnr_eco3/src; \
+	sed -f tests/cases/proof_launch_not_held.sed $$src/rtl/tnr_status_sync.sv > $$dir/tnr_status_sync.sv \
+	    || { echo "launch_not_held: sed script failed"; exit 1; }; \
+	cmp -s $$src/rtl/tnr_status_sync.sv $$dir/tnr_status_sync.sv && { echo "launch_not_held: no bad input"; exit 1; }; \
+	for run in released launch_not_held; do \
+	    unit=$$src/rtl/tnr_status_sync.sv; [ $$run = released ] || unit=$$dir/tnr_status_sync.sv; \
+	    $(ECO3_VERILATOR) --Mdir $$dir/$$run --top-module tnr_status_sync_tb -o bench $$src/rtl/tnr_sync.sv $$unit \
+	        $$src/tb/tnr_status_sync_tb.sv > $$dir/$$run.build.log 2>&1 \
+	        || { tail -5 $$dir/$$run.build.log; echo "test-status-bench: no bench for $$run"; exit 1; }; \
+	    $$dir/$$run/bench > $$dir/$$run.log 2>&1; \
+	done; \
+	grep -q '^BENCH PASS' $$dir/released.log && ! grep -q '^BENCH FAIL' $$dir/released.log \
+	    || { grep -m 1 '^BENCH FAIL' $$dir/released.log || tail -5 $$dir/released.log; \
+	         echo "tnr_status_sync_tb: fails on 1.3, log in $$dir/released.log"; exit 1; }; \
+	echo "tnr_status_sync_tb: passes on 1.3 ($$(grep -m 1 -E '^[0-9]+ cases' $$dir/released.log))"; \
+	! grep -q '^BENCH PASS' $$dir/launch_not_held.log \
+	    || { echo "launch_not_held: tnr_status_sync_tb passed a bad input"; exit 1; }; \
+	grep -q -E "$(STATUS_BENCH_FAULT)" $$dir/launch_not_held.log \
+	    || { echo "launch_not_held: tnr_status_sync_tb failed otherwise, log in $$dir/launch_not_held.log"; exit 1; }; \
+	echo "launch_not_held: tnr_status_sync_tb fails as expected ($$(grep -m 1 -o -E "$(STATUS_BENCH_FAULT)" $$dir/launch_not_held.log))"; \
+	echo "test-status-bench: passed in $$((SECONDS - start)) s, logs in $$dir"
+
+.PHONY: test-status-bench
+
 # ------------------------------------------------------------------------------
 # Formal
 # ------------------------------------------------------------------------------
@@ -609,7 +641,8 @@ else
 PROOF_RTL ?= $(ECO_SRC)/rtl
 endif
 PROOF_TASKS      := ratio1 ratio3 ratio5 cover
-PROOF_TASKS_ECO3 := first_snapshot apb_reset both_resets operating cover_bound cover_resets cover_operating cover_floor
+PROOF_TASKS_ECO3 := first_snapshot apb_reset both_resets operating low_snapshot low_power_up cover_bound cover_resets \
+                    cover_operating cover_floor
 
 # Recovery of the status crossing after a reset, from any start state of both sides. TMPDIR is set to /tmp
 # because yosys-abc can hang where it is long.
@@ -640,13 +673,45 @@ proof-first-snapshot: $(ECO_READY)
 	echo "first_snapshot: $${result:-no result} on $(PROOF_RTL)"; [ "$$result" = PASS ] || status=1; \
 	grep -m 1 -o -E 'failed assertion [^ ]+ at [^ ]+ step [0-9]+' $$log; exit $$status
 
+# The level's status crossing against a copy changed by a sed script of tests/cases. Task equal compares STATUS in
+# every step and task readable only where the pins and the pclk side let a read be answered. The default copy is
+# the hand-made mutant of ECO 3 whose launch register is cleared by the core reset alone, which the verification
+# plan (section 9.3) finds to differ from 1.3 only inside the APB reset, so the target expects equal to fail and
+# readable to pass.
+MITER_JOB    := formal/tnr_status_miter.sby
+MITER_EDIT   ?= proof_launch_not_held.sed
+MITER_EXPECT ?= equal:FAIL readable:PASS
+
+proof-miter: $(ECO_READY)
+	@set -o pipefail; folder=$(PROOF_DIR)/miter; rm -rf $$folder; mkdir -p $$folder/copy; start=$$SECONDS; status=0; \
+	copy=$$folder/copy/tnr_status_sync_changed.sv; \
+	sed -f tests/cases/$(MITER_EDIT) $(PROOF_RTL)/tnr_status_sync.sv \
+	    | sed 's/^module tnr_status_sync /module tnr_status_sync_changed /' > $$copy \
+	    || { echo "proof-miter: sed script failed"; exit 1; }; \
+	sed 's/^module tnr_status_sync /module tnr_status_sync_changed /' $(PROOF_RTL)/tnr_status_sync.sv \
+	    | cmp -s - $$copy && { echo "proof-miter: $(MITER_EDIT) changes nothing"; exit 1; }; \
+	tasks=$$(for item in $(MITER_EXPECT); do echo $${item%%:*}; done); \
+	PROOF_RTL=$(PROOF_RTL) MITER_COPY=$$folder/copy TMPDIR=/tmp timeout 2400 sby -f -j 2 --prefix $$folder/run \
+	    $(MITER_JOB) $$tasks > $$folder/run.log 2>&1; \
+	for item in $(MITER_EXPECT); do \
+	    task=$${item%%:*}; expected=$${item#*:}; \
+	    result=$$(cut -d ' ' -f 1 $$folder/run_$$task/status 2>/dev/null); \
+	    step=$$(grep -m 1 -o -E "run_$$task.*failed assertion [^ ]+ at [^ ]+ step [0-9]+" $$folder/run.log | grep -o -E 'step [0-9]+'); \
+	    echo "$$task: $${result:-no result}$${step:+ at $$step}, expected $$expected"; \
+	    [ "$$result" = "$$expected" ] || status=1; \
+	    [ "$$result" = FAIL ] && [ -z "$$step" ] && status=1; \
+	done; \
+	echo "proof-miter: $(PROOF_RTL) against $(MITER_EDIT), exit $$status in $$((SECONDS - start)) s, log in $$folder/run.log"; \
+	exit $$status
+
 # Case name, level of the RTL, the part it spoils (the job or the status crossing), the task, the edit and the
-# assertion that must fail
+# assertion that must fail. An edit that starts with @ names a sed script in tests/cases.
 PROOF_CASES := short_load:tnr:job:ratio5:s/LOAD_EDGES=8/LOAD_EDGES=7/:a_loaded \
                short_fresh:tnr:job:ratio5:s/FRESH_EDGES=16/FRESH_EDGES=15/:a_fresh \
                late_load:tnr:rtl:ratio5:/load.=/s/_q[^~]*~ack_sync/_q/:a_fresh \
                short_bound:tnr_eco3:job:apb_reset:s/BOUND_PCLK=4/BOUND_PCLK=3/:a_bound \
-               open_request:tnr_eco3:rtl:first_snapshot:/assign.restart_hs/s/..~apb_released//:a_first_fresh
+               open_request:tnr_eco3:rtl:first_snapshot:/assign.restart_hs/s/..~apb_released//:a_first_fresh \
+               launch_not_held:tnr_eco3:rtl:low_power_up:@proof_launch_not_held.sed:a_low_request
 
 test-proof:
 	@$(MAKE) --no-print-directory LEVEL=tnr_eco3 BUILD=$(BUILD_ROOT)/tnr_eco3 eco-src
@@ -657,7 +722,12 @@ test-proof:
 	    folder=$(FORMAL_DIR)/cases/$$name; rm -rf $$folder; mkdir -p $$folder; \
 	    if [ $$part = rtl ]; then \
 	        cp $$source/tnr_reset_sync.sv $$folder/; \
-	        sed "$$edit" $$source/tnr_status_sync.sv > $$folder/tnr_status_sync.sv; \
+	        if [ "$${edit#@}" != "$$edit" ]; then \
+	            sed -f tests/cases/$${edit#@} $$source/tnr_status_sync.sv > $$folder/tnr_status_sync.sv \
+	                || { echo "$$name: sed script failed"; exit 1; }; \
+	        else \
+	            sed "$$edit" $$source/tnr_status_sync.sv > $$folder/tnr_status_sync.sv; \
+	        fi; \
 	        cmp -s $$source/tnr_status_sync.sv $$folder/tnr_status_sync.sv && { echo "$$name: no bad input"; exit 1; }; \
 	        cp $(PROOF_JOB) $$folder/job.sby; rtl=$$folder; \
 	    else \
@@ -673,8 +743,15 @@ test-proof:
 	        || { echo "$$name: proof failed otherwise"; exit 1; }; \
 	    echo "$$name: proof fails as expected ($$(grep -m 1 -o -E 'failed assertion [^ ]+ at [^ ]+ step [0-9]+' $$folder/run.log))"; \
 	done
+	@log=$(FORMAL_DIR)/cases/miter_request.log; \
+	if $(MAKE) --no-print-directory LEVEL=tnr_eco3 BUILD=$(BUILD_ROOT)/tnr_eco3 PROOF_DIR=$(FORMAL_DIR)/cases/miter_request \
+	    MITER_EDIT=proof_request_not_held.sed MITER_EXPECT=readable:PASS proof-miter > $$log 2>&1; then \
+	    echo "miter_request: miter passed a bad input"; exit 1; \
+	fi; \
+	grep -q -E '^readable: FAIL at step [0-9]+' $$log || { echo "miter_request: miter failed otherwise"; exit 1; }; \
+	echo "miter_request: miter fails as expected ($$(grep -m 1 -E '^readable:' $$log))"
 
-.PHONY: proof-status proof-first-snapshot test-proof
+.PHONY: proof-status proof-first-snapshot proof-miter test-proof
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -692,13 +769,14 @@ check-power-sources: $(GRID_BUILD)/pdn.odb
 
 # Every stage to the GDS, the views and the hand-off set of each level in turn, since an ECO starts from the level
 # before it. Then sign-off and the project's own checks on each final layout, one level at a time (a whole sign-off
-# run takes most of the machine's memory), the status crossing's proof among them. Each part runs whatever the others
-# gave, and the target fails where any part failed. A project check is judged by scripts/pending.sh under the key
-# LEVEL.CHECK, so each release is judged against its own rows. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# run takes most of the machine's memory), the status crossing's proof among them, and on 1.3 its miter. Each part
+# runs whatever the others gave, and the target fails where any part failed. A project check is judged by
+# scripts/pending.sh under the key LEVEL.CHECK, so each release is judged against its own rows. SIGNOFF_ARGS=--record
+# renews runs/signoff.csv.
 LEVEL_CHECKS := check-floorplan check-fanout check-stages check-slvt check-clock scan-shift four-state handoff-check \
                 proof-status proof-first-snapshot
 LEVEL_CHECKS_tnr_eco2 := check-leakage
-LEVEL_CHECKS_tnr_eco3 := check-leakage
+LEVEL_CHECKS_tnr_eco3 := check-leakage proof-miter
 
 signoff:
 	@for level in $(LEVELS); do \

@@ -23,7 +23,15 @@ diff --git a/tb/tnr_status_sync_tb.sv b/tb/tnr_status_sync_tb.sv
      .configured        (configured),
      .idle              (idle),
      .started           (started),
-@@ -81,6 +85,7 @@
+@@ -63,6 +67,7 @@
+   int      pclk_edges;
+   realtime clk_time  [MAX_EDGES];
+   realtime pclk_time [MAX_EDGES];
++  bit      released_at [MAX_EDGES];
+   realtime last_clk_rise;
+   realtime last_pclk_rise;
+ 
+@@ -81,6 +86,7 @@
    event    reset_asserted;
    int      assert_edge;
    int      answer_edge;
@@ -31,7 +39,7 @@ diff --git a/tb/tnr_status_sync_tb.sv b/tb/tnr_status_sync_tb.sv
  
    int      errors;
    string   first_error;
-@@ -144,6 +149,12 @@
+@@ -144,12 +150,19 @@
    // Core side: a counter on every status input
    // ---------------------------------------------------------------------------
  
@@ -44,17 +52,26 @@ diff --git a/tb/tnr_status_sync_tb.sv b/tb/tnr_status_sync_tb.sv
    // After clk edge n every input shows count n, so a snapshot that shows n was loaded at edge n + 1.
    always @(posedge clk) begin
      clk_edges++;
-@@ -210,6 +221,9 @@
+     if (clk_edges >= MAX_EDGES)
+       stop_fail("bench ran out of clk edge records");
+     clk_time[clk_edges] = $realtime;
++    released_at[clk_edges] = apb_released;
+     if ($realtime == last_pclk_rise)
+       stop_fail("clk and pclk edges coincide");
+     last_clk_rise = $realtime;
+@@ -210,6 +223,11 @@
      if (frozen_at >= 0 && value + 1 > frozen_at)
        report($sformatf("snapshot loaded at clk edge %0d, inside the core reset or hold-off from edge %0d",
                         value + 1, frozen_at));
++    if (!released_at[value + 1])
++      report($sformatf("snapshot loaded at clk edge %0d, where the synchronizer read presetn low", value + 1));
 +    if (fresh_from >= 0 && value + 1 < fresh_from)
 +      report($sformatf("snapshot loaded at clk edge %0d shown after presetn rose, before the end of the hold-off at edge %0d",
 +                       value + 1, fresh_from));
      if (lag_check && $realtime >= lag_from) begin
        lag = pclk_time[pclk_edges] - clk_time[value + 1];
        lag_count++;
-@@ -358,6 +372,45 @@
+@@ -358,6 +376,98 @@
      cases++;
    endtask
  
@@ -97,10 +114,63 @@ diff --git a/tb/tnr_status_sync_tb.sv b/tb/tnr_status_sync_tb.sv
 +    cases++;
 +  endtask
 +
++  // A power-up in which the synchronizer of presetn comes up with its stages low and high while the
++  // pin is low: it reads the pin low at the next clk edge, high at the one after and low from then.
++  // The pin falls just before the core loads its first snapshot after a long core reset, so that the
++  // synchronizer reads low at that load and high at the edge after. No request may follow the load,
++  // since the pclk side can still take one before its own reset reaches it. The phase bin of the
++  // core reset moves the pclk edges across the one edge that reads high.
++  task automatic stage_high_at_load(input int bin, input string what);
++    int release_edge;
++    int rise_edge;
++    clk_edge_in_bin(bin);
++    rst_hs <= 1'b1;
++    assert_edge = clk_edges + 1;
++    frozen_at = assert_edge;
++    lag_check = 0;
++    answer_edge = -1;
++    ->reset_asserted;
++    @(clk_tick);
++    rst <= 1'b1;
++    repeat (39) @(clk_tick);
++    rst <= 1'b0;
++    rst_hs <= 1'b0;
++    release_edge = clk_edges;
++    wait (clk_edges >= release_edge + HOLD_OFF);
++    if (answer_edge < 0 || answer_edge > release_edge + HOLD_OFF + 1)
++      stop_fail($sformatf("%s: the acknowledge may fall after the hold-off ends, not the case intended", what));
++    #(0.3 * period());
++    presetn = 1'b0;
++    apb_release_q = 2'b01;
++    empty_allowed = 1;
++    fork
++      begin
++        repeat (2) @(pclk_tick);
++        prst_hs <= 1'b1;
++        @(pclk_tick);
++        prst <= 1'b1;
++      end
++      repeat (APB_RESET) @(pclk_tick);
++    join
++    #(0.4 * pperiod());
++    presetn = 1'b1;
++    rise_edge = clk_edges;
++    fresh_from = rise_edge + HOLD_OFF + 3;
++    repeat (3) @(pclk_tick);
++    prst_hs <= 1'b0;
++    prst <= 1'b0;
++    @(negedge pclk);
++    if (!shown_empty())
++      report($sformatf("%s: STATUS not cleared by the APB reset", what));
++    last_value = 0;
++    expect_snapshot(rise_edge + HOLD_OFF + 3, what);
++    cases++;
++  endtask
++
    task automatic settle();
      repeat (SETTLE) @(pclk_tick);
    endtask
-@@ -368,7 +421,11 @@
+@@ -368,7 +478,11 @@
      rst = 1'b1;
      prst_hs = 1'b1;
      prst = 1'b1;
@@ -113,7 +183,7 @@ diff --git a/tb/tnr_status_sync_tb.sv b/tb/tnr_status_sync_tb.sv
      #0.4;
      prst_hs = 1'b0;
      prst = 1'b0;
-@@ -399,6 +456,7 @@
+@@ -399,6 +513,7 @@
      lag_check = 0;
      lag_from = 0.0;
      frozen_at = -1;
@@ -121,7 +191,7 @@ diff --git a/tb/tnr_status_sync_tb.sv b/tb/tnr_status_sync_tb.sv
      last_value = 0;
      lag_max = 0.0;
      lag_count = 0;
-@@ -409,6 +467,8 @@
+@@ -409,6 +524,8 @@
      started = '0;
      idle = 1'b0;
      configured = 1'b0;
@@ -130,7 +200,7 @@ diff --git a/tb/tnr_status_sync_tb.sv b/tb/tnr_status_sync_tb.sv
  
      // nominal clocks, acknowledge low at the end of the hold-off
      set_clocks(0.888, 5.0);
-@@ -423,6 +483,12 @@
+@@ -423,6 +540,18 @@
      apb_reset(6, "APB reset");
      settle();
  
@@ -140,10 +210,16 @@ diff --git a/tb/tnr_status_sync_tb.sv b/tb/tnr_status_sync_tb.sv
 +                $sformatf("presetn %0d clk edges after a take", offset));
 +    settle();
 +
++    // the synchronizer of presetn powering up with its first stage high
++    for (int bin = 0; bin < PHASE_BINS; bin++) begin
++      stage_high_at_load(bin, $sformatf("first stage high at the load, phase %0d", bin));
++      settle();
++    end
++
      // a slower clk
      set_clocks(2.004, 5.0);
      settle();
-@@ -452,6 +518,14 @@
+@@ -452,6 +581,14 @@
      core_reset(MIN_RESET, 0, 0, 1, "core reset at a take, acknowledge high, pclk 9.636 ns");
      settle();
  

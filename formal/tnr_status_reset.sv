@@ -20,7 +20,9 @@ module tnr_status_reset #(
     parameter bit CLEAN_START      = 1'b0,
     parameter bit FIRST_SNAPSHOT   = 1'b0,
     parameter bit CLEARED          = 1'b0,
-    parameter bit STALE_COVER      = 1'b0
+    parameter bit STALE_COVER      = 1'b0,
+    parameter bit NO_LOW_REQUEST   = 1'b0,
+    parameter bit POWER_UP         = 1'b0
 ) (
     (* gclk *) input logic gclk,
     input  logic        clk,
@@ -321,6 +323,16 @@ module tnr_status_reset #(
         end
     end
 
+    // Power-up: every flop arbitrary, with the reset pins low from the first step
+    if (POWER_UP) begin : g_power_up
+        always_comb begin
+            if (first_step) begin
+                assume (!presetn);
+                assume (!rst_n || !CORE_RESET);
+            end
+        end
+    end
+
     // --------------------------------------------------------------------------
     // Properties
     // --------------------------------------------------------------------------
@@ -399,6 +411,30 @@ module tnr_status_reset #(
         always_comb begin
             if (released_past && pclk_count != '0 && !loaded) begin
                 a_cleared: assert ({status_frames, status_started, status_idle, status_configured} == '0);
+            end
+        end
+    end
+
+    // No request follows a snapshot that the core loaded while its synchronizer
+    // read the APB reset pin low. A snapshot loaded before the first step is
+    // not judged.
+    if (NO_LOW_REQUEST) begin : g_no_low_request
+        logic apb_released_past;
+        logic snapshot_low_q = 1'b0;
+        logic snapshot_low;
+        logic request_up;
+
+        always_ff @(posedge gclk) begin
+            apb_released_past <= apb_released;
+            snapshot_low_q    <= snapshot_low;
+        end
+
+        assign snapshot_low = snapshot_load ? ~apb_released_past : snapshot_low_q;
+        assign request_up   = clk_edge & u_status_sync.req_q & ~request_past;
+
+        always_comb begin
+            if (request_up) begin
+                a_low_request: assert (!snapshot_low);
             end
         end
     end
