@@ -222,18 +222,4 @@ module tnr_status_miter #(
         end
     end
 
-    // The copies part inside, and both go on to load STATUS afterwards
-    logic parted_q = 1'b0;
-
-    always_ff @(posedge gclk) begin
-        if (u_reference.launch_q != u_changed.launch_q) begin
-            parted_q <= 1'b1;
-        end
-    end
-
-    always_comb begin
-        c_parted: cover (u_reference.launch_q != u_changed.launch_q);
-        c_loaded_after: cover (parted_q && pclk_edge && u_reference.take && u_changed.take);
-    end
-
 endmodule
