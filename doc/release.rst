@@ -142,9 +142,13 @@ the list below settles it.
   since before a reset. The bound's eighth ``pclk`` edge rests on that model
   and may be one edge pessimistic.
 - One hand-made mutant of the new logic, the launch register not held,
-  survives; it is taken to be equivalent by argument, not by proof
-  (verification plan 9.3). The hold-off mutants are caught at equal clocks
-  only.
+  survived the release's tests. After the release, a miter showed that it is
+  not equivalent to 1.3: at power-up it can show, for one ``pclk`` period
+  inside the APB reset, a snapshot loaded while the synchronizer read the pin
+  low, though never while a read can be answered. A unit testbench case and
+  two proof tasks added after the release catch it, and pass on 1.3's
+  unchanged RTL (run r21, verification plan 9.3). The hold-off mutants are
+  caught at equal clocks only.
 - ``make test-eco3-bench`` takes about 20 minutes, almost all of it two
   Verilator builds, and runs outside CI.
 - CI runs the benches of 1.3 and 1.0 but no longer those of 1.1 and 1.2, whose
@@ -474,3 +478,130 @@ copy in ``build/LEVEL/src/``. Run r17, the first release run of 1.2 at commit
 ``tnr_eco2`` failed its record check as well, since sign-off's record held no
 rows for it. The rows were written on the same layout, committed in aa83338
 and the run repeated as r18.
+
+11.1 Figures by release
+-----------------------
+
+The measured figures of releases 1.0 to 1.2 are given in the table below, each
+from the release run named in its heading, against the targets of the
+Astilbe-TNR Specification. Release 1.3's figures are in the README. The layout
+of 1.0 is that of runs r10 to r12, rebuilt byte for byte each time, and r17
+and r18 rebuilt 1.1's. The slack figures rest on the SRAMs' abstract timing
+model and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Figure
+     - Release 1.2 (r18)
+     - Release 1.1 (r14)
+     - Release 1.0 (r12)
+   * - Throughput
+     - 64 cycles a block, frame changes within the bench's bound of 128
+     - 64 cycles a block, frame changes within the bench's bound of 128
+     - 64 cycles a block, frame changes 92 cycles (r10)
+   * - Bit-exact output
+     - 12 of 12 bench runs, RTL and both netlists
+     - 12 of 12 bench runs, RTL and both netlists
+     - 12 of 12 bench runs, RTL and both netlists
+   * - Latency
+     - 18 cycles
+     - 18 cycles
+     - 18 cycles
+   * - Reset release at power-up
+     - 104 power-ups from inside a COMMIT in each resets run, every order at all eight phases of each stop, none took a commit; the acknowledge rule checked at the commit unit's ports (20 pulses)
+     - 82 power-ups over the two resets runs (64 with ``rst_n`` first and ``pclk`` started late, at eight phases), none took a commit; the 1.0 RTL fails them
+     - ``rst_n`` no earlier than ``presetn``
+   * - STATUS after an APB reset
+     - a snapshot from before the reset can be shown first (listed miss)
+     - the same as 1.2
+     - the same as 1.2
+   * - Setup, ``clk`` at SS
+     - +47.9 ps worst slack, TNS 0 (estimate)
+     - +47.3 ps worst slack, TNS 0 (estimate)
+     - +47.3 ps
+   * - Hold at SS and FF, both modes
+     - +4.479 ps worst slack at FF (estimate)
+     - +4.5 ps worst slack (estimate)
+     - +4.9 ps
+   * - Clock insertion
+     - 209.8 ps SS, 125.2 ps FF
+     - 209.8 ps SS, 125.2 ps FF
+     - 209.8 ps SS, 125.2 ps FF
+   * - Clock skew
+     - 24.1 ps SS, 15.0 ps FF
+     - 24.1 ps SS, 15.0 ps FF
+     - 24.1 ps SS, 15.0 ps FF
+   * - Port registers from the mean
+     - 15.5 ps SS, 9.0 ps FF
+     - 15.5 ps SS, 9.0 ps FF
+     - 15.5 ps SS, 9.0 ps FF
+   * - Clock pin slew
+     - 27.7 ps TT (38.7 SS, 22.8 FF)
+     - 27.7 ps TT (38.7 SS, 22.8 FF)
+     - 27.7 ps TT (38.7 SS, 22.8 FF)
+   * - Fanout in search and update
+     - 20, no clone needed
+     - 20, no clone needed
+     - 20, no clone needed
+   * - Update stage balance
+     - 107 ps (slowest s11, 718.7 ps; s10 715.5 ps)
+     - 107 ps (slowest s11, 718.7 ps)
+     - 107 ps (slowest s11, 718.7 ps)
+   * - SLVT share
+     - 0.03% (9 cells)
+     - 0.03% (11 cells)
+     - 0.03% (11 cells)
+   * - Starting utilization
+     - 53.0%
+     - 53.0% (released floorplan)
+     - 53.0%
+   * - Outline
+     - die 179.118 x 120.960 um = 21,666 um2
+     - die 179.118 x 120.960 um = 21,666 um2
+     - die 179.118 x 120.960 um = 21,666 um2
+   * - IR drop
+     - 1.48% VDD, 1.53% VSS, drawn from ``power_mw`` of 83.00 mW, which counts the SRAMs twice, so pessimistic
+     - 1.48% VDD, 1.53% VSS, drawn from ``power_mw`` of 83.07 mW
+     - 1.48% VDD, 1.53% VSS, drawn from ``power_mw`` of 83.07 mW
+   * - Power at TT on the workload
+     - 53.00 mW with the SRAMs counted once; ``power_mw`` 83.00 mW misses its goal of 82.90 mW (listed)
+     - 53.07 mW (``power_mw`` 83.07 mW)
+     - 53.07 mW (``power_mw`` 83.07 mW)
+   * - Leakage at SS on the workload
+     - 1.3992 mW, bound of 1.395 mW missed (listed); standard cells 110.2 uW
+     - 1.4136 mW; standard cells 124.6 uW
+     - not measured
+   * - DRC, LVS, routing
+     - 0 markers, LVS pass, 0 router violations
+     - 0 markers, LVS pass, 0 router violations
+     - 0 markers, LVS pass, 0 router violations
+   * - ECO 1 frozen figures
+     - as in 1.1
+     - 6 added, 0 removed, 0 moved, 0 resized, 15 nets rerouted
+     - none
+   * - ECO 2 frozen figures
+     - 0 added, 0 removed, 0 moved, 3,009 resized, 0 nets rerouted
+     - none
+     - none
+   * - Scan
+     - 15 ``clk`` chains of 547 to 548 flops and one ``pclk`` chain of 258, each shifted through
+     - 15 ``clk`` chains of 547 to 548 flops (11 of 548) and one ``pclk`` chain of 258, each shifted through
+     - ``clk`` chains of 547 to 548 flops (9 of 548)
+   * - Control outputs after reset
+     - known from the third edge into each reset, on 1.2's netlist
+     - known from the third edge into each reset, RTL and netlist, ``rst_n`` released first
+     - known, both released together
+   * - Mutants
+     - 29 of 30, 20 of 20, main testbench alone
+     - 29 of 30, 20 of 20, main testbench alone
+     - 29 of 30, 19 of 20
+   * - Coverage
+     - 99.8% and 99.7%
+     - 99.8% and 99.7%
+     - 99.8% and 99.7%
+   * - Cells
+     - 30,509 synthesized, 34,339 placed
+     - 30,509 synthesized, 34,339 placed
+     - 30,502 synthesized, 34,333 placed

@@ -1143,6 +1143,14 @@ Hold in the unit       ``tnr_status_sync_tb`` drives the new input through a    
                        clocks), at the minimum length and longer. Each case
                        must show exactly the snapshot loaded at the 18th
                        ``clk`` edge after the release
+Synchronizer at        8 cases at the operating clocks, one at each phase bin    unit testbench, 8 cases     spec 13.2
+power-up               of a 40-edge core reset. The pin falls just before the
+                       core's first load after the hold-off, with the model
+                       synchronizer's stages set to low and high, as they can
+                       power up, so that it reads low at that load and high
+                       at the next edge. In every case, STATUS may never show
+                       a snapshot that the core loaded at a ``clk`` edge where
+                       the synchronizer read the pin low
 =====================  ========================================================  ==========================  ===========
 
 The bench's earlier quiet window after ``presetn`` is widened where the bound
@@ -1171,18 +1179,22 @@ edge (specification, sections 12.7 and 13.3). From any start state of both
 sides, and with ``rst_n`` pulsed too in either order, the first snapshot that
 STATUS loads after the release is fresh, STATUS reads 0 until then after an
 APB reset, and the load comes by the bound. Covers reach each figure of the
-bound, and the same proof with any figure one edge shorter fails. On 1.0 to
-1.2 the first-snapshot task fails, and that miss is listed for those levels
-alone. ``make test-proof`` sees the proof fail on five bad inputs, among them a
-copy of 1.3's unit whose request is not held clear by the synchronizer.
+bound, and the same proof with any figure one edge shorter fails. The tasks
+low_snapshot and low_power_up show that no request follows a snapshot that the
+core loaded while the synchronizer read the pin low, from any start state and
+from power-up. On 1.0 to 1.2 the first-snapshot task fails, and that miss is
+listed for those levels alone. ``make test-proof`` sees the proof fail on six
+bad inputs, among them copies of 1.3's unit whose request or launch register
+is not held clear by the synchronizer, and sees the miter of section 9.3 fail
+on the first copy.
 
 9.3 Mutants
 -----------
 
-Sign-off's mutant check on 1.3 caught 29 of 30 mutants (control 20 of 20), the
-search's row-ready survivor of section 6.3 being the one left. No mutant of
-the draw fell on the new hold, so six were made by hand and both resets runs
-were run on each, with the results in the table below.
+Sign-off's mutant check on 1.3 caught 29 of 30 mutants (control 20 of 20) in
+runs r20 and r21, the search's row-ready survivor of section 6.3 being the one
+left. No mutant of the draw fell on the new hold, so six were made by hand and
+both resets runs were run on each, with the results in the table below.
 
 ===================================================  ===========================================
 Mutant                                               Result
@@ -1194,16 +1206,47 @@ hold-off and launch not held (``restart = rst``)     caught at equal clocks only
                                                      that no fresh read comes too early
 hold-off alone not held                              caught at equal clocks only, by the same
                                                      check
-launch register alone not held                       survives
+launch register alone not held                       survives both resets runs; caught by the
+                                                     unit testbench's power-up case and the
+                                                     proof's tasks low_snapshot and
+                                                     low_power_up
 ===================================================  ===========================================
 
-The survivor is taken to be equivalent, by argument and not by proof. While
-the synchronizer reads low, the hold-off counter is held, so the load term and
-with it the launch register fall within one cycle, and the request register,
-which is held clear, ignores a launch in that cycle. The two hold-off mutants
-are not caught at the operating clocks, where the ``pclk`` side leaves reset
-late enough that even an early snapshot is shown no sooner than the check
-allows.
+The two hold-off mutants are not caught at the operating clocks, where the
+``pclk`` side leaves reset late enough that even an early snapshot is shown no
+sooner than the check allows.
+
+The launch mutant, whose launch register is cleared by the core reset alone
+(``tests/cases/proof_launch_not_held.sed``), was settled by a miter
+(``make LEVEL=tnr_eco3 proof-miter``). It runs 1.3's unit and the mutant side
+by side on the same inputs, with the status proof's clock model (1 to 6
+``clk`` edges a ``pclk`` period) and synchronizer model, one late-settling
+choice for each pair of synchronizers, and both reset pins low at power-up
+and then free, each low for at least its minimum length each time it falls.
+The task equal, which compares STATUS in every step, fails (counterexample at
+step 8). At power-up, with both pins low, the synchronizer of ``presetn``
+comes up with its first stage high, so it reads the pin low at one ``clk``
+edge, high at the next and low from then on. The mutant launches the snapshot
+that it loaded at the low edge, and its request rises at the high edge. The
+``pclk`` side, which its own reset has not yet reached, takes that request at
+its third edge, and STATUS differs from 1.3's for one ``pclk`` period inside
+the APB reset, until the reset clears it. The task readable compares STATUS
+only while ``presetn`` is high and the ``pclk`` side is out of reset, and
+passes by PDR, so no APB read can tell the mutant from 1.3 (run r21). The
+mutant is therefore not equivalent. It breaks the rule of specification section 13.2
+that no request follows a load taken while the synchronizer reads low.
+
+That counterexample became two tests, each of which fails on the mutant and
+passes on 1.3. The proof's tasks low_snapshot and low_power_up assert the rule
+and fail at step 3 (``make test-proof``, case launch_not_held). The unit
+testbench's power-up case of section 9.1 fails at two of its eight phases, on
+a snapshot loaded where the synchronizer read the pin low (``make
+test-status-bench``). The two proof tasks take a few seconds and run in CI
+with the status proof. The miter takes about three and a half minutes and is
+a check on a hand-made copy rather than on the design, so it runs in ``make
+signoff`` with 1.3's other checks and not in CI. The main testbench's resets
+runs still do not catch this mutant, because they never start the
+synchronizer in that state.
 
 10 Not covered
 ==============

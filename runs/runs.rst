@@ -223,6 +223,15 @@ dash marks a figure that the run's stage does not give.
      - none
      - 0
      - 5,842 (30,725 cells synthesized, 34,346 placed)
+   * - r21
+     - 933a9cc
+     - ECO 3's launch mutant: miter, two proof tasks and a unit testbench case; sign-off's function checks of tnr_eco3 pass (29 of 30 mutants, 20 of 20), no layout built
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 2 Records
 =========
@@ -249,3 +258,4 @@ Each run that decided something has a record of its own:
 - ``r18_release_1_2.rst``
 - ``r19_eco3_trials.rst`` (with the record run r19h in ``r20_release_1_3.rst``)
 - ``r20_release_1_3.rst``
+- ``r21_launch_mutant.rst``
