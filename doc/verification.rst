@@ -1232,9 +1232,9 @@ that it loaded at the low edge, and its request rises at the high edge. The
 its third edge, and STATUS differs from 1.3's for one ``pclk`` period inside
 the APB reset, until the reset clears it. The task readable compares STATUS
 only while ``presetn`` is high and the ``pclk`` side is out of reset, and
-passes by PDR, so no APB read can tell the mutant from 1.3 (run r21). The
-mutant is therefore not equivalent. It breaks the rule of specification section 13.2
-that no request follows a load taken while the synchronizer reads low.
+passes by PDR (run r21). The mutant is therefore not equivalent, although no
+APB read can tell it from 1.3. It breaks the rule of specification section
+13.2 that no request follows a load taken while the synchronizer reads low.
 
 That counterexample became two tests, each of which fails on the mutant and
 passes on 1.3. The proof's tasks low_snapshot and low_power_up assert the rule
@@ -1242,7 +1242,7 @@ and fail at step 3 (``make test-proof``, case launch_not_held). The unit
 testbench's power-up case of section 9.1 fails at two of its eight phases, on
 a snapshot loaded where the synchronizer read the pin low (``make
 test-status-bench``). The two proof tasks take a few seconds and run in CI
-with the status proof. The miter takes about three and a half minutes and is
+with the status proof. The miter takes two to three and a half minutes and is
 a check on a hand-made copy rather than on the design, so it runs in ``make
 signoff`` with 1.3's other checks and not in CI. The main testbench's resets
 runs still do not catch this mutant, because they never start the

@@ -88,7 +88,28 @@ search's row-ready survivor of the verification plan's section 6.3, and 99.8%
 of lines and 99.7% of branches. The unit testbenches count for coverage alone
 in sign-off's mutant check, so the new case does not move its figures.
 
-4 Not checked
+4 CI
+====
+
+``.ci/run`` on a fresh clone of 6053a14 with an empty HOME, with the machine
+otherwise idle, passed 15 of 15 parts in 21 minutes 35 seconds, over the aim of
+20 minutes. The parts that this run changed took what they took before within
+the machine's spread: ECO 3's function part, whose bench now holds the unit
+testbench's new case, 181 s, and ECO 3's proof, with its two new tasks, 137 s.
+The first part, sign-off's function checks of ``tnr``, which nothing here
+touched, took 610 s against 502 s in the CI run of r20.
+
+::
+
+    function                   610 s   SIGNOFF PARTIAL
+    eco3-function              181 s   SIGNOFF PARTIAL
+    eco3-proof                 137 s   pass
+    total                     1295 s   pass
+
+An earlier CI run on 3eaacee, while sign-off's mutant check of this run loaded
+the machine, passed 15 of 15 in 22 minutes 14 seconds.
+
+5 Not checked
 =============
 
 The main testbench's resets runs still do not catch the mutant, because they
