@@ -44,7 +44,16 @@ part() {
     summary+=("$(printf '%-24s %5d s   %s' "$name" $((SECONDS - start)) "$verdict")")
 }
 
-part function        signoff -                    "$SIGNOFF" run -j "$THREADS" signoff/tnr.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
+# Sign-off's function checks of the top read only the RTL and the bench, in an output folder of their own, and take
+# half of the run, so they run beside the other parts and are judged with them at the end.
+rm -f "$logs/function.summary"
+(
+    part function    signoff -                    "$SIGNOFF" run -j "$THREADS" signoff/tnr.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
+    printf '%s\n' "${summary[@]}" > "$logs/function.summary"
+    exit $failed
+) > "$logs/function.console" 2>&1 &
+background=$!
+
 part place           build   tnr.place            "$MAKE" --no-print-directory place
 part equiv           check   tnr.equiv            "$MAKE" --no-print-directory equiv
 part early           signoff -                    "$SIGNOFF" run -j "$THREADS" signoff/tnr.toml --early "$PLACED_DEF" --out build/signoff/early
@@ -66,6 +75,18 @@ part eco3-proof      check   tnr_eco3.proof-status "$MAKE" --no-print-directory 
 # The status crossing of 1.0 to 1.2: its recovery after an APB reset, and the first snapshot's age, a listed miss
 part proof-status    check   tnr.proof-status     "$MAKE" --no-print-directory proof-status
 part first-snapshot  check   tnr.proof-first-snapshot "$MAKE" --no-print-directory proof-first-snapshot
+
+wait "$background"
+background_status=$?
+cat "$logs/function.console"
+if [ -s "$logs/function.summary" ] && [ "$background_status" -eq 0 ]; then
+    passed_parts=$((passed_parts + 1))
+else
+    failed=1
+    failed_parts=$((failed_parts + 1))
+    [ -s "$logs/function.summary" ] || echo "function: no result (exit $background_status)" > "$logs/function.summary"
+fi
+summary=("$(cat "$logs/function.summary")" "${summary[@]}")
 
 echo
 echo "=== summary"
