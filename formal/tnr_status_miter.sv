@@ -133,40 +133,19 @@ module tnr_status_miter #(
     // Clocks
     // --------------------------------------------------------------------------
 
-    logic clk_past  = 1'b1;
-    logic pclk_past = 1'b1;
     logic clk_edge;
     logic pclk_edge;
 
-    always_ff @(posedge gclk) begin
-        clk_past  <= clk;
-        pclk_past <= pclk;
-    end
-
-    assign clk_edge  = clk & ~clk_past;
-    assign pclk_edge = pclk & ~pclk_past;
-
-    // clk edges in the current pclk period, arbitrary at the start
-    logic [2:0] clk_edges;
-
-    always_ff @(posedge gclk) begin
-        if (pclk_edge) begin
-            clk_edges <= '0;
-        end else if (clk_edge) begin
-            clk_edges <= clk_edges + 3'd1;
-        end
-    end
-
-    always_comb begin
-        assume (!(clk_edge && pclk_edge));
-        assume (clk_edges <= 3'(MAX_CLK_EDGES));
-        if (clk_edge) begin
-            assume (clk_edges < 3'(MAX_CLK_EDGES));
-        end
-        if (pclk_edge) begin
-            assume (clk_edges >= 3'(MIN_CLK_EDGES));
-        end
-    end
+    tnr_clock_ratio #(
+        .MIN_CLK_EDGES(MIN_CLK_EDGES),
+        .MAX_CLK_EDGES(MAX_CLK_EDGES)
+    ) u_clocks (
+        .gclk     (gclk),
+        .clk      (clk),
+        .pclk     (pclk),
+        .clk_edge (clk_edge),
+        .pclk_edge(pclk_edge)
+    );
 
     // --------------------------------------------------------------------------
     // Reset pins
