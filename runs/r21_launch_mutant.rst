@@ -121,6 +121,11 @@ clone of 8c4babe with an empty HOME and the machine otherwise idle, CI passed
     eco3-proof                 198 s   pass
     total                      760 s   pass
 
+Commit bcbf5bd then moved the clock model that the status proof and the miter
+both wrote out into one module, with the proofs' results unchanged. CI on a
+fresh clone of it passed 15 of 15 parts in 12 minutes 57 seconds (ECO 3's
+proof 265 s, the function part 520 s in the background).
+
 5 Not checked
 =============
 
