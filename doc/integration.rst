@@ -172,8 +172,11 @@ APB                 ``psel``, ``penable``, ``pwrite``, ``paddr``, ``pwdata``, ``
 --------------------
 
 ``clk`` and ``pclk`` are asynchronous to each other, and both enter at the
-middle of the north edge. The block is timed in a functional mode and a scan
-shift mode, with the clocks given in the table below.
+middle of the north edge. The block's function is specified for clocks that
+give every ``pclk`` period from 1 to 6 ``clk`` edges, so the top must never run
+``pclk`` faster than ``clk`` (Astilbe-TNR Specification, section 8.1). The
+block is timed in a functional mode and a scan shift mode, with the clocks
+given in the table below.
 
 =====  ==========  ==================  ==================  =================  ===========
 Clock  Mode        Period              Uncertainty, setup  Uncertainty, hold  Scan chains

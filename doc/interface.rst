@@ -71,6 +71,9 @@ start by 18 cycles.
 The APB slave follows the AMBA APB protocol with ``pready`` and ``pslverr``.
 Because the inputs are registered, every transfer takes one wait state: the
 setup cycle, one access cycle with ``pready`` low, and one with ``pready`` high.
+The exception is the first transfer after an APB reset, whose ``pready`` can
+wait until the sixth ``pclk`` edge after ``presetn`` rises, or the seventh
+where the reset synchronizer takes an extra edge (specification, section 8.4).
 ``prdata`` and ``pslverr`` are valid in the cycle with ``pready`` high.
 
 2.4 History beats
@@ -107,8 +110,10 @@ Pixel offered with no input buffer free          Not accepted. ``in_ready`` fall
                                                  the next block's input buffer or current-NIR bank is not free,
                                                  or the block's window is not complete, and rises once they are.
 Window beat offered after the block's 14th       Not accepted until the block's 64th pixel is in and the next
-                                                 block's window buffer is free.
-History step whose bank is not yet free          Not accepted. ``hist_ready`` stays low until the bank is released.
+                                                 block's input buffer and window buffer are free.
+History step whose bank is not yet free          Not accepted. Once the previous step has 55 beats in, ``hist_ready``
+                                                 is low in every other cycle until its 56th transfers, and then
+                                                 stays low until the bank is released (specification, section 4.5).
 Refill against compensated read                  Never on one bank: a bank is written only when free, and freed only
                                                  after the last read of the last block that uses it.
 Configuration write while BUSY                   Completes with ``pslverr``. No register changes.
@@ -175,38 +180,47 @@ Field        Meaning
 CONFIGURED   the core has taken a commit since its last reset
 BUSY         a commit is in flight; configuration writes are refused
 IDLE         no block is in flight and no beat of a new block has been taken
-STARTED      count of frames that have taken their configuration snapshot at their first beat, modulo 256
-FRAMES       count of frames whose last word has been output, modulo 65,536
+STARTED      count of frames that have taken their configuration snapshot at their first beat since the core's last reset, modulo 256
+FRAMES       count of frames whose last word has been output since the core's last reset, modulo 65,536
 ===========  =================================================================
 
 CONFIGURED, IDLE, STARTED and FRAMES come from the core's last status snapshot,
 which lags the core by at most nine periods of ``pclk`` and eight of ``clk``,
 about 11 ``pclk`` periods at the nominal clocks: a change that just misses a
 snapshot waits for the previous four-phase handshake to finish and for its own
-to reach ``pclk``, each synchronizer taking up to three edges.
+to reach ``pclk``, each synchronizer taking up to three edges. IDLE clears in
+the ``clk`` cycle after a frame's first beat transfers, and STARTED counts the
+frame one ``clk`` cycle later, so one snapshot can show IDLE clear while
+STARTED does not yet count the new frame.
 
 After an APB reset alone, in release 1.3, these fields read 0 from the fourth
-``pclk`` edge of the reset until the first snapshot that the core took after
-the release arrives. It arrives by the later of the fourth ``pclk`` edge after
-the 21st ``clk`` edge and the eighth ``pclk`` edge after ``presetn`` rises. That
-is at most the 8th ``pclk`` edge (40 ns) at the operating clocks, and at most
-the 24th (25th after both resets) where ``clk`` is no faster than ``pclk``. After both resets, and at power-up in either
-release order, the same bound counts from the later release. After a core
-reset alone the fields keep their last values until the next snapshot.
-Releases 1.0 to 1.2 can show one snapshot that the core took before
-``presetn`` fell as the first after an APB reset, and their fields are fresh
-only from the 16th to the 23rd ``pclk`` edge after the release, depending on
-the clocks (specification, sections 12.7 and 13).
+``pclk`` edge of the reset until the first snapshot that the core took after the
+release arrives. It arrives by the later of the fourth ``pclk`` edge after the
+21st ``clk`` edge and the eighth ``pclk`` edge after ``presetn`` rises. That is
+at most the 8th ``pclk`` edge (40 ns) at the operating clocks, and at most the
+24th (25th after both resets) over the clock range of section 5, where every
+``pclk`` period holds one ``clk`` edge. After both resets, and at power-up in
+either release order, the same bound counts from the later release. After a core
+reset alone the fields keep their last values until the next snapshot. Releases
+1.0 to 1.2 can show one snapshot that the core took before ``presetn`` fell as
+the first after an APB reset, and their fields are fresh only from the 16th to
+the 23rd ``pclk`` edge after the release, depending on the clocks
+(specification, sections 12.7 and 13).
 
 A commit applies to the first frame whose first beat on any port comes after the
-core took the commit. Software that runs frames back to back aims a commit at
-frame F + 1 by writing it once STARTED shows that frame F has started, and early
-enough to reach the core before frame F + 1's first beat. The fabric sends a
-frame's first history step up to three steps (about three slots) before the
-previous frame's last output word.
+core took the commit, and a first beat at the ``clk`` edge that takes the commit
+counts as after it (specification, section 7.2). Software that runs frames back
+to back aims a commit at frame F + 1 by writing it once STARTED shows that frame
+F has started, and early enough to reach the core before frame F + 1's first
+beat. The fabric sends a frame's first history step up to three steps (about
+three slots) before the previous frame's last output word.
 
 5 Resets
 ========
+
+Every figure and rule of this document holds for clocks that give every
+``pclk`` period from 1 to 6 ``clk`` edges, so ``pclk`` is never faster than
+``clk`` (specification, section 8.1). The operating clocks give 5 or 6.
 
 The reset behaviour and the minimum lengths are specified in the specification,
 section 8. In short, ``rst_n`` must be held low for at least 8 cycles of ``clk``

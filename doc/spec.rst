@@ -175,14 +175,14 @@ register array in the search unit, in the cycle after the transfer.
 4.4 Window ping-pong
 --------------------
 
-The receive block's 14 window beats are written into window buffer k mod 2,
-rows 0 to 13 at addresses 0 to 13, in the cycle after each transfer. The
-window input accepts a beat only for the receive block, while it has fewer than
-14 beats and its window buffer is free. Because ``win_ready`` is a plain
-register, it counts a beat in every cycle in which it is high: it falls after
-the cycle that could have carried the 14th beat, and rises again the cycle
-after the beat count shows that the 14th had not transferred. It never takes a
-15th beat.
+The receive block's 14 window beats are written into window buffer k mod 2, rows
+0 to 13 at addresses 0 to 13, in the cycle after each transfer. The window input
+accepts a beat only for the receive block, while it has fewer than 14 beats and
+its input buffer and window buffer are free (section 4.3). Because ``win_ready``
+is a plain register, it counts a beat in every cycle in which it is high: it
+falls after the cycle that could have carried the 14th beat, and rises again the
+cycle after the beat count shows that the 14th had not transferred. It never
+takes a 15th beat.
 
 4.5 History banks
 -----------------
@@ -198,7 +198,14 @@ been written.
 A step is accepted only when the bank of its column j, if the step has one, is
 free. The history input may hold ``hist_ready`` low for one cycle at a step
 boundary while the next step's bank is not yet known to be free, because its
-ready output is a register. Within a step it accepts one beat a cycle.
+ready output is a register. Within a step it accepts one beat a cycle. Once 55
+beats of a step are in, the ready register cannot see whether the 56th
+transfers in the current cycle. While the next step's bank is not free, or the
+next step would start a fifth frame in flight, ``hist_ready`` is therefore low
+in the cycle after every cycle that could have carried the 56th beat, whether
+or not it did. A source that holds back the 56th beat then sees ``hist_ready``
+read 1, 0, 1, 0 until the beat transfers or the bank is released. No beat is
+lost, and a steady source loses no cycle.
 
 Column c is released after the last update read of block c + 1 is issued, or
 after that of block c when c is the last column of its block row. The read set
@@ -482,8 +489,13 @@ any of the block input, the window input and the history input. The frame
 carries it through the input, refill, search and update, so one frame never runs
 with two configurations. The update takes a block's noise model and thresholds
 from its frame's snapshot into one of its two copies (section 6.5), so the last
-pixels of one frame and the first of the next are each computed with their own. A commit takes effect at the next frame whose first
-beat comes after the core took the commit. A commit while the block is idle
+pixels of one frame and the first of the next are each computed with their
+own.
+
+A commit takes effect at the next frame whose first beat comes after the core
+took the commit. A first beat that transfers at the ``clk`` edge that takes the
+commit counts as after it, because the pending copy loads at that edge and the
+frame's snapshot is written one edge later. A commit while the block is idle
 therefore applies to the next frame at once.
 
 The core holds four snapshots. A port that would start a fifth frame in flight
@@ -505,7 +517,9 @@ window and history column 0 of block row 0.
 
 ``clk`` drives everything but the register file and the ``pclk`` side of the
 crossings. Both clocks run during and after reset, except that ``pclk`` may
-start late at power-up (section 8.3).
+start late at power-up (section 8.3). The specification covers clocks for which
+every ``pclk`` period holds from 1 to 6 ``clk`` edges, so ``pclk`` is never
+faster than ``clk``. The operating clocks give 5 or 6.
 
 8.2 Reset synchronization
 -------------------------
@@ -612,9 +626,15 @@ taken once the synchronizer reads high again. An acknowledge that has already
 risen stays up until the request falls, so nothing is taken twice and BUSY
 clears once, as after an undisturbed commit.
 
-An APB transfer whose setup phase fell inside the ``pclk`` reset is answered once
-the reset ends: the first access phase seen out of reset is performed and gets
-``pready``.
+The ``pclk`` side leaves reset at the third ``pclk`` edge after ``presetn``
+rises and takes no transfer in its next two cycles, because its acknowledge
+synchronizer still reads its reset value (BUSY) then. A transfer whose setup
+phase is sampled before the fifth ``pclk`` edge after the release therefore gets
+``pready`` at the sixth edge (the seventh where the reset synchronizer takes an
+extra edge) and completes at the next, which is two wait states for a setup
+phase sampled at the fourth. A transfer whose setup phase fell inside the reset
+is answered in the same way: the first access phase seen out of reset is
+performed. Every later transfer takes one wait state.
 
 8.5 Crossings
 -------------
@@ -688,7 +708,8 @@ its range nearest the plan. Synthesis at eight units gives 30,512 cells, and
 the routed layout holds 34,333 placed cells with the clock tree, hold
 buffers and repair, without taps and fillers. The planned size is therefore
 corrected to about 34,000 placed cells. The design is neither padded nor
-cut to the plan, and the sign-off ceiling of 96,000 cells is unchanged.
+cut to the plan. The sign-off ceiling of every level is 68,000 cells, twice the
+corrected size.
 
 The outline follows from the synthesized netlist at the floorplan, as shown in
 the table below.
@@ -1322,14 +1343,13 @@ fourth ``pclk`` edge after the 21st ``clk`` edge and the eighth ``pclk`` edge
 after the release. The second term governs where the request rises before the
 ``pclk`` side has left reset, which can happen at the operating clocks.
 
-The specification covers clocks for which every ``pclk`` period holds from 1 to
-6 ``clk`` edges (the operating clocks give 5 or 6). The worst case over that
-range, with each period chosen afresh, is the 24th ``pclk`` edge after an APB
-reset alone and the 25th after both resets, where every period holds one
-``clk`` edge. At the operating clocks, 45 ``clk`` edges fall in 8 ``pclk``
-periods, so periods of 5 and 6 edges alternate, the 21st ``clk`` edge comes by
-18.7 ns and the snapshot by the 8th ``pclk`` edge (40 ns). The proof of section
-13.7 shows each of these figures and shows that one edge less fails.
+The worst case over the clock range of section 8.1, with each period chosen
+afresh, is the 24th ``pclk`` edge after an APB reset alone and the 25th after
+both resets, where every period holds one ``clk`` edge. At the operating clocks,
+45 ``clk`` edges fall in 8 ``pclk`` periods, so periods of 5 and 6 edges
+alternate, the 21st ``clk`` edge comes by 18.7 ns and the snapshot by the 8th
+``pclk`` edge (40 ns). The proof of section 13.7 shows each of these figures and
+shows that one edge less fails.
 
 The bound holds after an APB reset alone, after both resets in either order,
 and at power-up with ``rst_n`` released first as section 8.3 allows. After both

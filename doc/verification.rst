@@ -153,19 +153,19 @@ change at the ports: STARTED at a frame's first accepted beat, FRAMES at a
 frame's last word, IDLE falling at a beat taken while the block is idle and
 rising at a frame's last word when no beat of a later frame has been taken, and
 CONFIGURED rising between a COMMIT write and the STATUS read that shows BUSY
-clear. A read's data is judged at the ``pclk`` edge that samples its setup
-phase, two edges before the bench sees ``pready``. After ``rst_n`` the core
-logic leaves reset at the third ``clk`` edge, loads its first snapshot 15 cycles
-later at the 18th edge and raises the request at the 19th, so IDLE 1, STARTED 0
-and FRAMES 0 may be shown from the third ``pclk`` edge after that and are due
-19 ``clk`` periods after ``rst_n`` rises plus the bound. A reset pulled low again
-before its state can be shown leaves those fields open. CONFIGURED is left open
-after every core reset, because a commit in flight may or may not be taken.
-Reads that start while ``presetn`` is low, or within the bound after it rises,
-are not judged. Every run prints the number of reads judged and the largest lag
-measured, the time from a change with an exact time at the ports to the edge at
-which a read that did not yet show it took its data. A run that judges no read
-fails.
+clear. A read's data is judged two ``pclk`` edges before the bench sees
+``pready``, which is the edge that samples its setup phase in every transfer but
+the first after an APB reset. After ``rst_n`` the core logic leaves reset at the
+third ``clk`` edge, loads its first snapshot 15 cycles later at the 18th edge
+and raises the request at the 19th, so IDLE 1, STARTED 0 and FRAMES 0 may be
+shown from the third ``pclk`` edge after that and are due 19 ``clk`` periods
+after ``rst_n`` rises plus the bound. A reset pulled low again before its state
+can be shown leaves those fields open. CONFIGURED is left open after every core
+reset, because a commit in flight may or may not be taken. Reads that start
+while ``presetn`` is low, or within the bound after it rises, are not judged.
+Every run prints the number of reads judged and the largest lag measured, the
+time from a change with an exact time at the ports to the edge at which a read
+that did not yet show it took its data. A run that judges no read fails.
 
 Only the history input can meet the limit of four frames in flight. A block's
 first pixel waits for the last read of the block three before it, and its first
